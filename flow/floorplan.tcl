@@ -166,6 +166,29 @@ foreach column $columns width $column_widths index {0 1 2 3 4} {
   }
 }
 
+# register file pin edges
+# The register file's view leaves M4 open from its pins (0 to 0.024 um from the edge) to
+# its obstruction (from 0.1 um), with its supply bars from 0.048 um, and leaves M5 open
+# above it. The router can then come down on an M5 track just inside the edge, whose
+# via's M4 patch reaches the supply bar beside the pin (end-of-line and spacing
+# violations that later passes don't clear). An M5 obstruction over that strip keeps
+# every pin's access on the aisle's tracks.
+set m5 [[ord::get_db_tech] findLayer M5]
+set inner [expr {round(0.024 * $dbu)}]
+set outer [expr {round(0.1 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![string match {fakeregfile_*} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x1 [expr {[$box xMin] + $inner}]
+    set x2 [expr {[$box xMin] + $outer}]
+  } else {
+    set x1 [expr {[$box xMax] - $outer}]
+    set x2 [expr {[$box xMax] - $inner}]
+  }
+  odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]
+}
+
 # rows and taps
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) \
