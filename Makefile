@@ -65,6 +65,14 @@ own-checks: layout
 	$(MAKE) -f flow/analysis.mk sram-activity ir-shift-slice ir-bist-slice ir-shift-top ir-bist-top ir-limit-test flat-timing
 	$(MAKE) batch-power batch-power-test
 
+# pictures of both routed levels for the documents
+.PHONY: pictures
+pictures: layout
+	$(MAKE) -f flow/flow.mk slice-picture
+	$(MAKE) -f flow/top.mk top-final-picture
+	cp build/bmu_slice/final.png doc/images/bmu_slice.png
+	cp build/bmu/final/small/bmu.png doc/images/bmu.png
+
 # hand-off views of both levels
 HANDOFF := build/handoff
 

@@ -123,7 +123,7 @@ timed = @mkdir -p $(LOGS); echo "stage $(1): $(LOGS)/$(1).log"; start=$$(date +%
 .DELETE_ON_ERROR:
 .PHONY: slice-synth slice-floorplan slice-place slice-check slice-check-test slice-clean FORCE
 .PHONY: slice-cts slice-global-route slice-route slice-final slice-gds slice-views slice-times
-.PHONY: slice-equiv slice-equiv-final slice-equiv-test slice-signoff-timing slice-all
+.PHONY: slice-equiv slice-equiv-final slice-equiv-test slice-signoff-timing slice-all slice-picture
 slice-all: slice-place slice-final slice-gds slice-views slice-equiv slice-equiv-final
 slice-synth: $(B)/1_synth.v
 slice-floorplan: $(B)/2_floorplan.odb
@@ -136,6 +136,7 @@ slice-gds: $(B)/final.gds
 slice-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 slice-equiv: $(EQUIV)/placed.pass
 slice-equiv-final: $(EQUIV)/final.pass
+slice-picture: $(B)/final.png
 slice-times:
 	@cat $(wildcard $(LOGS)/*.time)
 slice-check: $(REPORTS_DIR)/check_floorplan.txt $(REPORTS_DIR)/vt_share.txt
@@ -354,3 +355,8 @@ slice-check-test: $(B)/placed.def $(B)/scan_chains.txt
 
 slice-clean:
 	rm -rf $(B)
+
+# picture of the routed slice, for the documents
+$(B)/final.png: $(B)/final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.3 \
+	  $(call OPENROAD_RUN,scripts/layout_image.tcl,$(LOGS)/picture.log) > /dev/null

@@ -232,11 +232,17 @@ $(FINAL_DIR)/bmu.gds: $(FINAL_DIR)/bmu.def scripts/top_gds.py $(SLICE_GDS)
 	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	cat $(FINAL_DIR)/gds.log
 
-top-final-picture: $(FINAL_DIR)/bmu.png
+top-final-picture: $(FINAL_DIR)/bmu.png $(FINAL_DIR)/small/bmu.png
 
 $(FINAL_DIR)/bmu.png: $(FINAL_DIR)/bmu.def scripts/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  $(call OPENROAD_RUN,scripts/top_picture.tcl,$(FINAL_DIR)/picture.log)
+
+# the same at the documents' size
+$(FINAL_DIR)/small/bmu.png: $(FINAL_DIR)/bmu.def scripts/top_picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	  $(call OPENROAD_RUN,scripts/top_picture.tcl,$(@D)/picture.log)
 
 # the chains of the final layout against the hand-off
 top-scan-check: $(FINAL_DIR)/scan_check.txt
