@@ -215,7 +215,7 @@ $(B)/scan_chains.txt: $(B)/5_scan_stitch.odb
 CORNER_SETTINGS = $(CORNERS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LEF_FILES) $(PNR_DONT_USE) $(SIGNOFF_MODE) $(PNR_THREADS)
 ROUTE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_DIR)/report.tcl
 
-$(eval $(call content_stamp,cts,$(B)/6_place.odb $(FLOW_DIR)/cts.tcl $(ROUTE_SCRIPTS),\
+$(eval $(call content_stamp,cts,$(B)/6_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_buffers.tcl $(ROUTE_SCRIPTS),\
   $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CORNER_SETTINGS)))
 $(B)/7_cts.odb: $(STAMPS)/cts.sha
 	$(call timed,7_cts,CORNERS="$(CORNERS)" $(call PNR_RUN,$(FLOW_DIR)/cts.tcl,$(LOGS)/7_cts.log) > /dev/null)

@@ -185,7 +185,7 @@ $(PLACE_DIR)/bmu_place.def: flow/top_place.tcl $(SCAN_DIR)/bmu_scan_stitch.odb $
 # clock tree and repair at both corners
 top-cts: $(CTS_DIR)/bmu_cts.def
 
-$(CTS_DIR)/bmu_cts.def: flow/top_cts.tcl flow/top_test_hold.tcl flow/top_report.tcl $(PLACE_DIR)/bmu_place.def \
+$(CTS_DIR)/bmu_cts.def: flow/top_cts.tcl flow/clock_buffers.tcl flow/top_test_hold.tcl flow/top_report.tcl $(PLACE_DIR)/bmu_place.def \
   $(SDC_FILE) $(SLICE_FAST_LIB)
 	mkdir -p $(CTS_DIR)
 	RESULTS_DIR=$(CTS_DIR) INPUT_ODB=$(PLACE_DIR)/bmu_place.odb CORNERS="$(TIMING_CORNERS)" \

@@ -73,6 +73,10 @@ foreach inst $delays {
 puts [format "top cts: group 0 flops %.1f ps, APB flops %.1f ps behind their multiplexers, %.1f ps with %d buffers" \
   $core_latency $apb_before $apb_latency [llength $delays]]
 
+# clock buffers beside the straps
+source $::env(FLOW_DIR)/clock_buffers.tcl
+move_clock_buffers_to_straps
+
 # constraints against the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
