@@ -1944,9 +1944,7 @@ module bmu_tb;
     endtask
 
     task run_bist();
-      logic [31:0] data;
       int waited;
-      int polls;
 
       apb_write_reg(REG_IRQ_ENABLE, 32'h100);
       fill_queue_pool(4);
@@ -1993,18 +1991,7 @@ module bmu_tb;
       apb_write_reg(REG_IRQ_ENABLE, 32'h100);
       apb_write_reg(REG_BIST_CTRL, 32'h1);
 
-      settings.core_busy_seen = 0;
-      polls = 0;
-      do begin
-        apb_read(REG_STATUS, data);
-        settings.core_busy_seen |= data[0];
-        if (data[0] && !data[1]) bench_fail("core_busy without bist_busy in the closing sweep");
-        polls++;
-        if (polls > 4000) bench_fail("BIST run never ended");
-        if (!data[0]) pclk_cycles(4);
-      end while (data[1]);
-      if (!settings.core_busy_seen) bench_fail("STATUS.core_busy never set in the closing sweep");
-      wait_ports_open();
+      wait_bist_end();
       expect_reg(REG_STATUS, 32'h0, "STATUS after the BIST run");
       expect_reg(REG_BIST_STATUS, 32'h0000_2001, "BIST_STATUS with slice 5 armed");
       for (int slice = 0; slice < home_count; slice++) begin
@@ -2026,6 +2013,43 @@ module bmu_tb;
       tick(600);
       expect_reg(REG_STATUS, 32'h0, "STATUS after a start written during the run");
       drain_and_check("after the BIST run");
+
+      // a second run with no core reset since the first
+      apb_write_reg(REG_BIST_CTRL, 32'h1);
+      tick(2);
+      if (alloc_req_ready !== 8'h00 || rel_ready !== 8'h00) begin
+        bench_fail("ports still open after the second BIST start");
+      end
+      settings.ports_shut = 1;
+      settings.reopen_earliest = edge_count + BIST_MIN_CYCLES;
+      settings.reopen_latest = edge_count + 20000;
+      end_leases();
+      wait_bist_end();
+      expect_reg(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after the second run");
+      check_irq(9'h100, "end of the second BIST run");
+      apb_write_reg(REG_IRQ_STATUS, 32'h100);
+      random_traffic(35, 80);
+      tick(300);
+      drain_and_check("after the second BIST run");
+    endtask
+
+    // STATUS until bist_busy falls, then the reopened ports
+    task wait_bist_end();
+      logic [31:0] data;
+      int polls;
+
+      settings.core_busy_seen = 0;
+      polls = 0;
+      do begin
+        apb_read(REG_STATUS, data);
+        settings.core_busy_seen |= data[0];
+        if (data[0] && !data[1]) bench_fail("core_busy without bist_busy in the closing sweep");
+        polls++;
+        if (polls > 4000) bench_fail("BIST run never ended");
+        if (!data[0]) pclk_cycles(4);
+      end while (data[1]);
+      if (!settings.core_busy_seen) bench_fail("STATUS.core_busy never set in the closing sweep");
+      wait_ports_open();
     endtask
 
     task run_core_reset();
