@@ -1189,10 +1189,11 @@ module bmu_tb;
                settings.window_request_stalls, settings.window_release_stalls,
                settings.window_release_gaps);
 
-      // every port sends to its own home in each cycle, so the block takes all eight of each
-      if (settings.window_request_stalls != 0 || settings.window_release_stalls != 0) begin
-        bench_fail($sformatf("%0d requests and %0d releases held by ready in the steady window",
-                             settings.window_request_stalls, settings.window_release_stalls));
+      // Releases spread over homes and banks are taken at eight a cycle. Requests may wait
+      // for the stash, so only releases are held to it.
+      if (settings.window_release_stalls != 0) begin
+        bench_fail($sformatf("%0d releases held by ready in the steady window",
+                             settings.window_release_stalls));
       end
 
       settings.ingress_mode = INGRESS_IDLE;
