@@ -63,7 +63,8 @@ module bmu_tb;
   logic apb_slverr;
   logic apb_irq;
 
-  // scan, tied off
+  // scan, tied off apart from test_mode
+  logic test_mode = 1'b0;
   logic [15:0] scan_out;
 
   bmu dut (
@@ -75,7 +76,7 @@ module bmu_tb;
     .scan_clk1        (1'b0),
     .scan_clk2        (1'b0),
     .scan_clk3        (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_en          (1'b0),
     .scan_in          (16'h0000),
     .scan_out         (scan_out),
@@ -148,6 +149,7 @@ module bmu_tb;
     bit core_busy_seen = 0;
     int apb_resets_done = 0;
     int lease_queue = 400;
+    bit test_mode = 0;
   endclass
 
   bench_settings settings = new();
@@ -505,7 +507,9 @@ module bmu_tb;
   endfunction
 
   // ingress and egress drive between edges
+  // test_mode changes only while clk is low, so that no group clock sees a short pulse
   always @(negedge clk) begin
+    test_mode = settings.test_mode;
     drive_ingress();
     drive_egress();
   end
@@ -819,11 +823,15 @@ module bmu_tb;
       repeat (copies) release_queue[port].push_back(item);
     endfunction
 
-    function bit requests_idle();
+    function bit requests_sent();
       for (int port = 0; port < port_count; port++) begin
         if (drive_request[port].valid || directed[port].size() > 0) return 0;
       end
-      return model.quiet();
+      return 1;
+    endfunction
+
+    function bit requests_idle();
+      return requests_sent() && model.quiet();
     endfunction
 
     function bit releases_idle();
@@ -1180,6 +1188,13 @@ module bmu_tb;
       $display("window stalls: %0d requests and %0d releases held by ready, %0d release gaps",
                settings.window_request_stalls, settings.window_release_stalls,
                settings.window_release_gaps);
+
+      // Releases spread over homes and banks are taken at eight a cycle. Requests may wait
+      // for the stash, so only releases are held to it.
+      if (settings.window_release_stalls != 0) begin
+        bench_fail($sformatf("%0d releases held by ready in the steady window",
+                             settings.window_release_stalls));
+      end
 
       settings.ingress_mode = INGRESS_IDLE;
       wait_requests_done();
@@ -1944,9 +1959,7 @@ module bmu_tb;
     endtask
 
     task run_bist();
-      logic [31:0] data;
       int waited;
-      int polls;
 
       apb_write_reg(REG_IRQ_ENABLE, 32'h100);
       fill_queue_pool(4);
@@ -1993,18 +2006,7 @@ module bmu_tb;
       apb_write_reg(REG_IRQ_ENABLE, 32'h100);
       apb_write_reg(REG_BIST_CTRL, 32'h1);
 
-      settings.core_busy_seen = 0;
-      polls = 0;
-      do begin
-        apb_read(REG_STATUS, data);
-        settings.core_busy_seen |= data[0];
-        if (data[0] && !data[1]) bench_fail("core_busy without bist_busy in the closing sweep");
-        polls++;
-        if (polls > 4000) bench_fail("BIST run never ended");
-        if (!data[0]) pclk_cycles(4);
-      end while (data[1]);
-      if (!settings.core_busy_seen) bench_fail("STATUS.core_busy never set in the closing sweep");
-      wait_ports_open();
+      wait_bist_end();
       expect_reg(REG_STATUS, 32'h0, "STATUS after the BIST run");
       expect_reg(REG_BIST_STATUS, 32'h0000_2001, "BIST_STATUS with slice 5 armed");
       for (int slice = 0; slice < home_count; slice++) begin
@@ -2026,6 +2028,43 @@ module bmu_tb;
       tick(600);
       expect_reg(REG_STATUS, 32'h0, "STATUS after a start written during the run");
       drain_and_check("after the BIST run");
+
+      // a second run with no core reset since the first
+      apb_write_reg(REG_BIST_CTRL, 32'h1);
+      tick(2);
+      if (alloc_req_ready !== 8'h00 || rel_ready !== 8'h00) begin
+        bench_fail("ports still open after the second BIST start");
+      end
+      settings.ports_shut = 1;
+      settings.reopen_earliest = edge_count + BIST_MIN_CYCLES;
+      settings.reopen_latest = edge_count + 20000;
+      end_leases();
+      wait_bist_end();
+      expect_reg(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after the second run");
+      check_irq(9'h100, "end of the second BIST run");
+      apb_write_reg(REG_IRQ_STATUS, 32'h100);
+      random_traffic(35, 80);
+      tick(300);
+      drain_and_check("after the second BIST run");
+    endtask
+
+    // STATUS until bist_busy falls, then the reopened ports
+    task wait_bist_end();
+      logic [31:0] data;
+      int polls;
+
+      settings.core_busy_seen = 0;
+      polls = 0;
+      do begin
+        apb_read(REG_STATUS, data);
+        settings.core_busy_seen |= data[0];
+        if (data[0] && !data[1]) bench_fail("core_busy without bist_busy in the closing sweep");
+        polls++;
+        if (polls > 4000) bench_fail("BIST run never ended");
+        if (!data[0]) pclk_cycles(4);
+      end while (data[1]);
+      if (!settings.core_busy_seen) bench_fail("STATUS.core_busy never set in the closing sweep");
+      wait_ports_open();
     endtask
 
     task run_core_reset();
@@ -2202,6 +2241,31 @@ module bmu_tb;
       drain_and_check("after apb resets");
     endtask
 
+    // every output of the design, apart from scan
+    function logic [266:0] port_outputs();
+      return {alloc_req_ready, alloc_rsp_valid, alloc_rsp_page, alloc_rsp_cell, alloc_rsp_tag,
+              alloc_rsp_status, rel_ready, apb_rdata, apb_ready, apb_slverr, apb_irq};
+    endfunction
+
+    // test mode with the scan clocks low
+    task hold_in_test_mode(int cycles);
+      logic [266:0] held;
+
+      settings.test_mode = 1;
+      @(negedge clk);
+      #(clk_period / 4.0);
+      held = port_outputs();
+      repeat (cycles) begin
+        tick();
+        if (port_outputs() !== held) begin
+          bench_fail("outputs moved in test mode with every scan clock low");
+        end
+      end
+      settings.test_mode = 0;
+      @(negedge clk);
+      tick();
+    endtask
+
     task run_cases();
       bench_response_t response;
       logic [13:0] page;
@@ -2312,6 +2376,19 @@ module bmu_tb;
         bench_fail("no_page with an empty stash while the pool held pages");
       end
 
+      // A request of each home in flight when test mode rises. Every group takes its scan
+      // clock then, so nothing moves until test mode falls, and the responses follow.
+      ids.delete();
+      for (int home = 0; home < home_count; home++) begin
+        ids.push_back(send(home, make_queue(home, 160 + home), 1, 1, 0));
+      end
+      while (!requests_sent()) tick();
+      tick(2);
+      hold_in_test_mode(40);
+      foreach (ids[index]) begin
+        expect_cell(ids[index], ST_OK, response);
+      end
+
       drain_and_check("after the directed cases");
     endtask
 
@@ -2355,6 +2432,7 @@ module bmu_tb;
     apb_go = 0;
     settings.apb_abort = 0;
     settings.close_plan = 0;
+    settings.test_mode = 0;
     settings.workload_close_all = 0;
     settings.workload_queues = 16;
     settings.workload_copies = 1;
