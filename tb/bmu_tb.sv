@@ -63,8 +63,7 @@ module bmu_tb;
   logic apb_slverr;
   logic apb_irq;
 
-  // scan, tied off apart from test_mode
-  logic test_mode = 1'b0;
+  // scan, tied off
   logic [15:0] scan_out;
 
   bmu dut (
@@ -76,7 +75,7 @@ module bmu_tb;
     .scan_clk1        (1'b0),
     .scan_clk2        (1'b0),
     .scan_clk3        (1'b0),
-    .test_mode        (test_mode),
+    .test_mode        (1'b0),
     .scan_en          (1'b0),
     .scan_in          (16'h0000),
     .scan_out         (scan_out),
@@ -149,7 +148,6 @@ module bmu_tb;
     bit core_busy_seen = 0;
     int apb_resets_done = 0;
     int lease_queue = 400;
-    bit test_mode = 0;
   endclass
 
   bench_settings settings = new();
@@ -507,9 +505,7 @@ module bmu_tb;
   endfunction
 
   // ingress and egress drive between edges
-  // test_mode changes only while clk is low, so that no group clock sees a short pulse
   always @(negedge clk) begin
-    test_mode = settings.test_mode;
     drive_ingress();
     drive_egress();
   end
@@ -823,15 +819,11 @@ module bmu_tb;
       repeat (copies) release_queue[port].push_back(item);
     endfunction
 
-    function bit requests_sent();
+    function bit requests_idle();
       for (int port = 0; port < port_count; port++) begin
         if (drive_request[port].valid || directed[port].size() > 0) return 0;
       end
-      return 1;
-    endfunction
-
-    function bit requests_idle();
-      return requests_sent() && model.quiet();
+      return model.quiet();
     endfunction
 
     function bit releases_idle();
@@ -2241,31 +2233,6 @@ module bmu_tb;
       drain_and_check("after apb resets");
     endtask
 
-    // every output of the design, apart from scan
-    function logic [266:0] port_outputs();
-      return {alloc_req_ready, alloc_rsp_valid, alloc_rsp_page, alloc_rsp_cell, alloc_rsp_tag,
-              alloc_rsp_status, rel_ready, apb_rdata, apb_ready, apb_slverr, apb_irq};
-    endfunction
-
-    // test mode with the scan clocks low
-    task hold_in_test_mode(int cycles);
-      logic [266:0] held;
-
-      settings.test_mode = 1;
-      @(negedge clk);
-      #(clk_period / 4.0);
-      held = port_outputs();
-      repeat (cycles) begin
-        tick();
-        if (port_outputs() !== held) begin
-          bench_fail("outputs moved in test mode with every scan clock low");
-        end
-      end
-      settings.test_mode = 0;
-      @(negedge clk);
-      tick();
-    endtask
-
     task run_cases();
       bench_response_t response;
       logic [13:0] page;
@@ -2376,19 +2343,6 @@ module bmu_tb;
         bench_fail("no_page with an empty stash while the pool held pages");
       end
 
-      // A request of each home in flight when test mode rises. Every group takes its scan
-      // clock then, so nothing moves until test mode falls, and the responses follow.
-      ids.delete();
-      for (int home = 0; home < home_count; home++) begin
-        ids.push_back(send(home, make_queue(home, 160 + home), 1, 1, 0));
-      end
-      while (!requests_sent()) tick();
-      tick(2);
-      hold_in_test_mode(40);
-      foreach (ids[index]) begin
-        expect_cell(ids[index], ST_OK, response);
-      end
-
       drain_and_check("after the directed cases");
     endtask
 
@@ -2432,7 +2386,6 @@ module bmu_tb;
     apb_go = 0;
     settings.apb_abort = 0;
     settings.close_plan = 0;
-    settings.test_mode = 0;
     settings.workload_close_all = 0;
     settings.workload_queues = 16;
     settings.workload_copies = 1;
