@@ -679,3 +679,9 @@ reported as a case of its own.
 
 Bumps for VDD and VSS stand at 50 um pitch over the whole L, on M9 straps, and
 the grid reaches the slices' M6 straps through M8 and M7.
+
+Both levels have M5 straps of 0.12 um and M6 straps of 0.288 um at a 10.8 um
+pitch over their logic. A clock buffer switches every cycle, so each one is
+placed where its row's rails rise to the M5 straps. At the open end of a row
+that a macro's halo cuts off, two clock buffers gave the slice's worst drop
+(1.0%) through the M1 and M2 rails alone.

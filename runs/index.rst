@@ -196,6 +196,72 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 
      - 
      - 
+   * - R17
+     - 5c7be70
+     - ``bmu_slice``
+     - GDS after the clock-buffer move, ``--only power,ir``
+     - +38.2 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0
+     - 21,891 placed
+     - 
+   * - R18
+     - 6c2f204, 959b356
+     - ``bmu_slice``
+     - whole sign-off run, SIGNOFF PASS
+     - +44.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 21,891 placed
+     - 2,484
+   * - R19
+     - 8f16b23
+     - ``bmu``
+     - whole sign-off run, stopped at an ir miss (1.610%)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 59,782 placed
+     - 
+   * - R20
+     - 959b356
+     - both
+     - own checks: static IR in shift and BIST, flat timing, skew, SLVT, channels, netlist simulations
+     - +34.4 flat
+     - 0
+     - +11.1 flat
+     - 
+     - 
+     - 
+     - 
+   * - R21
+     - 959b356
+     - ``bmu``
+     - whole sign-off run, SIGNOFF PASS
+     - +12.8
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 61,013 placed
+     - 8,255
+   * - R22
+     - f85a469
+     - both
+     - bench against the mutant survivors, batch power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -204,4 +270,6 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R09-bench-mutants.rst``, ``R10-netlist-sims.rst``,
 ``R11-slice-signoff.rst``, ``R12-top-signoff-second.rst``,
 ``R13-own-checks.rst``, ``R14-crossing-fix.rst``,
-``R15-batch-power.rst``. R16 decided nothing and has no record.
+``R15-batch-power.rst``, ``R17-slice-ir.rst``, ``R18-slice-signoff.rst``,
+``R19-top-ir.rst``, ``R20-own-checks.rst``, ``R21-top-signoff.rst``,
+``R22-bench-survivors.rst``. R16 decided nothing and has no record.

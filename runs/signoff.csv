@@ -1,4 +1,22 @@
 name,figure,value
+bmu,bench_alloc_gcps,6.4
+bmu,bench_alloc_latency_cycles,7
+bmu,bench_release_gcps,6.4
+bmu,bench_window_end_ns,4928.4
+bmu,bench_window_start_ns,3678.4
+bmu,cell_area_um2,8254.71
+bmu,core_area_um2,266438
+bmu,die_area_um2,275252
+bmu,excepted_endpoints,4038
+bmu,exceptions,11
+bmu,hold_slack_ns,0.019023
+bmu,max_delays_ns,5
+bmu,period_ns,1.25
+bmu,power_mw,150.439
+bmu,setup_slack_ns,0.012769
+bmu,synth_cells,39842
+bmu,timed_endpoints,80720
+bmu,wire_length_um,657143
 bmu_slice,bench_alloc_gcps,6.4
 bmu_slice,bench_alloc_latency_cycles,7
 bmu_slice,bench_release_gcps,6.4
