@@ -1290,7 +1290,7 @@ module bmu_tb;
       drain_and_check("after contention");
     endtask
 
-    task exhaust_home(int home, int limit);
+    task exhaust_home(int home, int limit, logic [7:0] held = 8'h00);
       int ring;
 
       settings.home_mask = 8'hFF;
@@ -1298,7 +1298,7 @@ module bmu_tb;
       settings.workload_copies = 1;
       settings.workload_close_all = 1;
       settings.ingress_mode = INGRESS_WORKLOAD;
-      settings.egress_skip_homes = 8'(1 << home);
+      settings.egress_skip_homes = held | 8'(1 << home);
       settings.egress_mode = EGRESS_RANDOM;
       settings.release_percent = 100;
       for (int waited = 0; waited <= limit; waited += 64) begin
@@ -1317,14 +1317,14 @@ module bmu_tb;
     endtask
 
     // pages of one home back into its ring until the armed injection is taken
-    task return_pages(int home);
+    task return_pages(int home, int chunk = 64);
       logic [17:0] token;
       int inject;
       int returned;
 
       returned = 0;
       for (int round = 0; round < 16; round++) begin
-        for (int index = 0; index < 64; index++) begin
+        for (int index = 0; index < chunk; index++) begin
           for (int bank = 0; bank < bank_count; bank++) begin
             if (pop_token(home * 8 + bank, 1, token)) begin
               release_copies(index % PORTS, token[17:4], int'(token[3:0]), 1);
@@ -1712,6 +1712,39 @@ module bmu_tb;
       end
     endfunction
 
+    // Each pass poisons three ring words of home 0, the last two in a row, so that the bad
+    // indices fill both read-ahead slots of one position within a word. A pass sends one
+    // page more than whole words through the ring, which moves the next pass on by one
+    // slot, so four passes reach all eight.
+    task ring_double_every_slot();
+      exhaust_home(0, 4000, 8'h40);
+      settings.ingress_mode = INGRESS_IDLE;
+      wait_requests_done();
+      for (int pass = 0; pass < 4; pass++) begin
+        apb_write_reg(slice_reg(0, SR_INJECT), INJ_RING | INJ_DOUBLE);
+        return_pages(0);
+        apb_write_reg(slice_reg(0, SR_INJECT), INJ_RING | INJ_DOUBLE);
+        return_pages(0, 4);
+        apb_write_reg(slice_reg(0, SR_INJECT), INJ_RING | INJ_DOUBLE);
+        return_pages(0, 5);
+        repeat (3) model.lose_free_page();
+
+        // every returned page leased again but the three bad ones
+        exhaust_home(0, 4000, 8'h40);
+        settings.ingress_mode = INGRESS_IDLE;
+        wait_requests_done();
+        settle_releases(300);
+        check_pages($sformatf("after ring pass %0d", pass));
+        expect_slice(0, SR_ERR_RING_UNCORR, 3 * (pass + 1), "ERR_RING_UNCORR, every slot");
+        expect_slice(0, SR_ERR_RING_CORR, 0, "ERR_RING_CORR, every slot");
+        check_irq(9'h001, "uncorrectable ring indices");
+        apb_write_reg(REG_IRQ_STATUS, 32'h001);
+      end
+      apb_write_reg(slice_reg(0, SR_ERR_RING_UNCORR), 32'h0);
+      expect_slice(0, SR_ERR_RING_UNCORR, 0, "ERR_RING_UNCORR after a write");
+      check_irq(9'h000, "IRQ_STATUS after the ring passes");
+    endtask
+
     task run_ecc();
       bench_response_t response;
       logic [13:0] page;
@@ -1875,13 +1908,14 @@ module bmu_tb;
       check_irq(9'h000, "IRQ_STATUS after clearing");
 
       // ring, single error
+      // Home 0 stays leased as well, for the read-ahead sweep further down.
       apb_write_reg(slice_reg(home, SR_ERR_RELEASE), 32'h0);
-      exhaust_home(6, 9000);
+      exhaust_home(6, 9000, 8'h01);
       settings.ingress_mode = INGRESS_IDLE;
       wait_requests_done();
       apb_write_reg(slice_reg(6, SR_INJECT), INJ_RING);
       return_pages(6);
-      exhaust_home(6, 4000);
+      exhaust_home(6, 4000, 8'h01);
       settings.ingress_mode = INGRESS_IDLE;
       wait_requests_done();
       expect_slice(6, SR_ERR_RING_CORR, 1, "ERR_RING_CORR");
@@ -1892,13 +1926,15 @@ module bmu_tb;
       apb_write_reg(slice_reg(6, SR_INJECT), INJ_RING | INJ_DOUBLE);
       return_pages(6);
       model.lose_free_page();
-      exhaust_home(6, 4000);
+      exhaust_home(6, 4000, 8'h01);
       settings.ingress_mode = INGRESS_IDLE;
       wait_requests_done();
       expect_slice(6, SR_ERR_RING_UNCORR, 1, "ERR_RING_UNCORR");
       check_irq(9'h040, "uncorrectable ring index");
       apb_write_reg(REG_IRQ_STATUS, 32'h040);
       check_irq(9'h000, "IRQ_STATUS after clearing");
+
+      ring_double_every_slot();
 
       // no release error from the legitimate traffic since
       settings.workload_close_all = 0;
@@ -2414,7 +2450,7 @@ module bmu_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     void'(rand32());
-    watchdog_edges = test_name inside {"bist", "ecc", "exhaust"} ? 60000 : 24000;
+    watchdog_edges = test_name == "ecc" ? 80000 : test_name inside {"bist", "exhaust"} ? 60000 : 24000;
     $display("test %s seed %0d clk %.3f ns", test_name, seed, clk_period);
 
     runs = new();
