@@ -1712,10 +1712,10 @@ module bmu_tb;
       end
     endfunction
 
-    // Each pass poisons three ring words of home 0, the last two in a row, so that the bad
-    // indices fill both read-ahead slots of one position within a word. A pass sends one
-    // page more than whole words through the ring, which moves the next pass on by one
-    // slot, so four passes reach all eight.
+    // Each pass poisons the first index of three ring words of home 0, the last two written
+    // back to back, which puts a bad index in both halves of the read-ahead buffer. A pass
+    // sends one page more than whole words through the ring, and the next pass lands one
+    // slot further on, so four passes cover all eight slots.
     task ring_double_every_slot();
       exhaust_home(0, 4000, 8'h40);
       settings.ingress_mode = INGRESS_IDLE;
