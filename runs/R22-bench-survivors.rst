@@ -1,8 +1,8 @@
 R22: the bench against the survivors of R18 and R21
 ===================================================
 
-Three runs of the bench answer survivors of the mutant check (commit
-f85a469):
+Four changes to the bench answer survivors of the mutant check (commits
+f85a469 and deb391b):
 
 * The workload now fails when a release is held by ``rel_ready`` in its
   steady window, where releases spread over homes and page-state banks must
@@ -22,8 +22,18 @@ f85a469):
   the groups' clocks (the ecc run failed there with no mutant on, and the
   workload held 1,600 requests in its window). The sequence was taken out
   again (f85a469), and that survivor stands.
+* The ecc run poisons the first index of three ring words of slice 0 in each
+  of four passes, so that an uncorrectable index lands in every one of the
+  eight read-ahead slots (7, 3, 0, 4, 1, 5, 2 and 6, the same for seeds 1
+  to 4). After each pass ``ERR_RING_UNCORR`` must have risen by exactly
+  three, ``IRQ_STATUS`` bit 0 must be set, and every good page must be back
+  in circulation. This catches the slice's survivor 99 (one select bit of
+  the read-ahead ``ahead_good`` write inverted), under which good pages are
+  dropped: "12286 pages back in circulation, expected 12288". Earlier ring
+  error tests used home 6 alone, and the slice configuration mutates slice 0.
 
-``signoff run ... --only bench,coverage,mutants`` at f85a469:
+``signoff run ... --only bench,coverage,mutants`` at f85a469, and with the
+bench of deb391b (the top's figures are the same there):
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +58,14 @@ f85a469):
      - 17 of 20
      - 99.67%
      - 99.66%
-   * - ``bmu_slice``, after
+   * - ``bmu_slice``, f85a469
      - 28 of 30
      - 17 of 20
+     - 99.67%
+     - 99.66%
+   * - ``bmu_slice``, deb391b
+     - 28 of 30
+     - 18 of 20
      - 99.67%
      - 99.66%
 
@@ -74,12 +89,11 @@ Survivors, and why no short test shows them:
   but only the slot just read, which the write pointer rewrites before the
   read pointer returns to it. The outputs of all twelve runs were the same
   cycle for cycle.
-* slice 99, one select bit of the ring's read-ahead ``ahead_good`` write
-  inverted: it shows only when an uncorrectable ring entry lands in one
-  particular read-ahead slot. A directed double error in each slot would
-  catch it; none is in the bench.
 * slice 103, the reset of a bank's ``result_dirty`` lost: the sweep after
   every reset rewrites the words that a stale write-back could touch.
+
+The bench's twelve runs take 245 us of simulated time (225 us before), about
+6 to 10 s of wall time. The ecc run's watchdog is 80,000 cycles.
 
 The SRAM batch probe (``make batch-power batch-power-test``) over the longer
 bist run: a peak of 12 mW over 23,557 sweep and BIST cycles in every slice,

@@ -252,7 +252,7 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 61,013 placed
      - 8,255
    * - R22
-     - f85a469
+     - f85a469, deb391b
      - both
      - bench against the mutant survivors, batch power
      - 
@@ -262,6 +262,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 
      - 
      - 
+   * - R23
+     - a727af8
+     - both
+     - ``make -k signoff`` from a clean clone: SIGNOFF PASS on both, own checks pass, 100 min 33 s
+     - +12.8
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 61,013 placed
+     - 8,255
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -272,4 +283,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R13-own-checks.rst``, ``R14-crossing-fix.rst``,
 ``R15-batch-power.rst``, ``R17-slice-ir.rst``, ``R18-slice-signoff.rst``,
 ``R19-top-ir.rst``, ``R20-own-checks.rst``, ``R21-top-signoff.rst``,
-``R22-bench-survivors.rst``. R16 decided nothing and has no record.
+``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``. R16 decided nothing and has no record.
