@@ -504,6 +504,12 @@ Floorplan
 Slice
 ~~~~~
 
+.. image:: images/bmu_slice.png
+   :width: 160
+
+The routed slice (``make pictures``, on the layout of commit 5c7be70, runs
+R17 and R18) has its five SRAM columns and the link pins on the north edge.
+
 The SRAMs have every pin on one tall side, on M4, so they stand in five
 columns of at most three:
 
