@@ -2006,14 +2006,7 @@ module bmu_tb;
       random_traffic(30, 70);
       tick(60);
 
-      apb_write_reg(REG_BIST_CTRL, 32'h1);
-      tick(2);
-      if (alloc_req_ready !== 8'h00 || rel_ready !== 8'h00) begin
-        bench_fail("ports still open after the BIST start");
-      end
-      settings.ports_shut = 1;
-      settings.reopen_earliest = edge_count + BIST_MIN_CYCLES;
-      settings.reopen_latest = edge_count + 20000;
+      start_bist("the BIST start");
       expect_reg(REG_STATUS, 32'h2, "STATUS in a BIST run");
       expect_reg(REG_BIST_CTRL, 32'h1, "BIST_CTRL in a BIST run");
       waited = 0;
@@ -2058,14 +2051,7 @@ module bmu_tb;
       drain_and_check("after the BIST run");
 
       // a second run with no core reset since the first
-      apb_write_reg(REG_BIST_CTRL, 32'h1);
-      tick(2);
-      if (alloc_req_ready !== 8'h00 || rel_ready !== 8'h00) begin
-        bench_fail("ports still open after the second BIST start");
-      end
-      settings.ports_shut = 1;
-      settings.reopen_earliest = edge_count + BIST_MIN_CYCLES;
-      settings.reopen_latest = edge_count + 20000;
+      start_bist("the second BIST start");
       end_leases();
       wait_bist_end();
       expect_reg(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after the second run");
@@ -2074,6 +2060,18 @@ module bmu_tb;
       random_traffic(35, 80);
       tick(300);
       drain_and_check("after the second BIST run");
+    endtask
+
+    // the ports shut two cycles after a start, and reopen within the BIST window
+    task start_bist(string what);
+      apb_write_reg(REG_BIST_CTRL, 32'h1);
+      tick(2);
+      if (alloc_req_ready !== 8'h00 || rel_ready !== 8'h00) begin
+        bench_fail($sformatf("ports still open after %s", what));
+      end
+      settings.ports_shut = 1;
+      settings.reopen_earliest = edge_count + BIST_MIN_CYCLES;
+      settings.reopen_latest = edge_count + 20000;
     endtask
 
     // STATUS until bist_busy falls, then the reopened ports
