@@ -25,8 +25,11 @@ legalization.
 The move changed the route of one net to a register-file pin. The router
 came down on an M5 track inside the macro, 36 nm from its edge, and the M4
 patch of that via met the supply bar beside the pin (three violations that
-no later pass cleared, with or without the surrounding nets torn up). The
-register file's view leaves M5 open over that strip. An M5 obstruction over
+no later pass cleared, with or without the surrounding nets torn up). A
+first trial put an M4 obstruction over the open strip between the pins and
+the macro's own M4 obstruction; every access then touched it, 760 violations
+were left, and it was dropped. The register file's view leaves M5 open over
+that strip. An M5 obstruction over
 its first 0.1 um from the pin edge keeps pin access on the aisle's tracks, as
 in every earlier clean route, and the slice routes clean in one pass.
 

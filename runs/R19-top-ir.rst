@@ -9,6 +9,11 @@ after 21 minutes, once it had failed ir::
             fail drop/VSS: 1.6103 % (at most 1.6), 11.3 mV at _40410_ (288.117, 10.26)
             note: static, with ideal supplies: VDD at the 252 points of power.sources; VSS at the 210 points of power.sources
 
+An earlier whole run at commit 6c2f204 (R24) was stopped after 30 minutes,
+with everything it had reached passing, because ``signoff/pending`` still
+held rows for levels, drc and clocks, under which nothing would fail any
+more, and the command fails such a row. The rows went before this run.
+
 By then lock, size, structure, placement, design, crossings, equiv, grid,
 lvs, parasitics, electrical, corners, slack, power, macros, rtl, bench,
 coverage, gatesim and routing had passed. The clocks, sdc, constrained and

@@ -210,7 +210,7 @@ fast corner; area is the standard-cell area without the SRAMs.
    * - R18
      - 6c2f204, 959b356
      - ``bmu_slice``
-     - whole sign-off run, SIGNOFF PASS
+     - three whole sign-off runs: FAIL on a pending row that no longer failed, then SIGNOFF PASS twice
      - +44.4
      - 0
      - +6.0
@@ -273,6 +273,28 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 0
      - 61,013 placed
      - 8,255
+   * - R24
+     - 6c2f204
+     - ``bmu``
+     - whole sign-off run, stopped after 30 minutes with all it had reached passing, because its pending rows would no longer fail; restarted as R19 without them
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 59,782 placed
+     - 
+   * - R25
+     - a727af8, 5ae9876
+     - both
+     - ``make ci`` in a clean clone: 11 min 0 s, then 10 min 40 s, both passing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -283,4 +305,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R13-own-checks.rst``, ``R14-crossing-fix.rst``,
 ``R15-batch-power.rst``, ``R17-slice-ir.rst``, ``R18-slice-signoff.rst``,
 ``R19-top-ir.rst``, ``R20-own-checks.rst``, ``R21-top-signoff.rst``,
-``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``. R16 decided nothing and has no record.
+``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``. R16 and R25 decided nothing and have no record, and R24 is told in the record of R19.
