@@ -60,3 +60,8 @@ min = 6.4
 [[goal]]
 figure = "bench_alloc_latency_cycles"
 max = 9
+
+# outline at RTL freeze: the L's bounding box from 53% slices and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 275300

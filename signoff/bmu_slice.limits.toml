@@ -22,3 +22,9 @@ ir_drop_pct = 0.8
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 53% utilization, cells, taps and SRAMs together
+[[goal]]
+figure = "die_area_um2"
+min = 16340
+max = 16500
