@@ -197,7 +197,7 @@ FLAT := $(ANALYSIS)/flat
 FLAT_CORNERS := slow fast
 FLAT_MODES := func bist shift capture
 FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
-FLAT_BIST_SELECT := u_bist.bist_sel_q$$_DFFE_PP_/QN
+FLAT_BIST_SELECT := u_bist.bist_sel_q$$*/QN
 FLAT_CORNER_LIB_slow := SS
 FLAT_CORNER_LIB_fast := FF
 TOP_NETLIST := $(TOP)/final/bmu.v
@@ -247,3 +247,33 @@ $(FLAT)/summary.txt: $(addprefix $(FLAT)/,$(addsuffix .txt,$(FLAT_RUNS)))
 
 $(FLAT)/slice/summary.txt: $(addprefix $(FLAT)/slice/,$(addsuffix .txt,$(FLAT_RUNS)))
 	$(call flat_summary,$(FLAT)/slice)
+
+# skew within each scan group in shift mode
+# every flop and lockup latch of a group, the slices' own included, timed flat at the slow
+# corner with each copy's parasitics
+SHIFT_SKEW := $(ANALYSIS)/shift_skew
+SHIFT_SKEW_LIMIT := 100
+
+.PHONY: shift-skew shift-skew-test
+shift-skew: $(SHIFT_SKEW)/slow.txt
+
+# $(call skew_run,report,limit), one shell command
+skew_run = FLAT_CORNER=slow FLAT_MODE=shift FLAT_LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" \
+  FLAT_TOP=bmu FLAT_NETLISTS="$(SLICE)/final.v $(TOP_NETLIST)" FLAT_SPEF=$(TOP_SPEF) FLAT_INSTANCES="$(FLAT_SLICES)" \
+  FLAT_BLOCK_SPEF=$(SLICE)/final.spef FLAT_SDC=constraints/bmu.sdc FLAT_MEMORIES="$(MEMORIES)" \
+  SKEW_REPORT=$(1) SKEW_LIMIT=$(2) $(call PNR_RUN,scripts/shift_skew.tcl,$(basename $(1)).log) > /dev/null
+
+$(SHIFT_SKEW)/slow.txt: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE)/final.v $(SLICE)/final.spef constraints/bmu.sdc \
+  scripts/flat_load.tcl scripts/shift_skew.tcl
+	@mkdir -p $(@D)
+	@echo "shift skew: $(basename $@).log"
+	@$(call skew_run,$@,$(SHIFT_SKEW_LIMIT)) || { tail -5 $(basename $@).log; exit 1; }
+	@cat $@
+
+# the check must fail on a limit below the measured skew
+shift-skew-test: $(SHIFT_SKEW)/slow.txt
+	@mkdir -p $(SHIFT_SKEW)/limit_test
+	@if $(call skew_run,$(SHIFT_SKEW)/limit_test/slow.txt,10); then \
+	  echo "shift-skew passed a limit of 10 ps"; exit 1; fi
+	@grep -h '^FAIL' $(SHIFT_SKEW)/limit_test/slow.txt
+	@echo "shift-skew fails at a limit of 10 ps, as it should"

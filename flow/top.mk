@@ -108,11 +108,9 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
 
-# shift skew settings
-SHIFT_SKEW_LIMIT := 100
 
 .PHONY: top-synth top-abstract top-floorplan top-picture top-power-sources top-channels top-scan top-place \
-  top-cts top-global-route top-route top-final top-final-picture top-scan-check top-shift-skew top-early top-clean
+  top-cts top-global-route top-route top-final top-final-picture top-scan-check top-early top-clean
 
 top-synth: $(TOP_BUILD)/synth/bmu.v
 
@@ -250,15 +248,6 @@ top-scan-check: $(FINAL_DIR)/scan_check.txt
 $(FINAL_DIR)/scan_check.txt: scripts/top_scan_check.tcl $(FINAL_DIR)/bmu.def $(SCAN_HANDOFF)
 	CHECK_DEF=$(FINAL_DIR)/bmu.def CHECK_CHAINS=$(SCAN_HANDOFF) CHECK_REPORT=$@.new \
 	  $(call OPENROAD_RUN,scripts/top_scan_check.tcl,$(FINAL_DIR)/scan_check.log) > /dev/null
-	mv $@.new $@
-	cat $@
-
-# skew within each scan group in shift mode, from the routed top and the slices' views
-top-shift-skew: $(FINAL_DIR)/shift_skew.txt
-
-$(FINAL_DIR)/shift_skew.txt: scripts/top_shift_skew.tcl $(FINAL_DIR)/bmu.def $(SDC_FILE)
-	SKEW_DEF=$(FINAL_DIR)/bmu.def SKEW_SPEF=$(FINAL_DIR)/bmu.spef SKEW_REPORT=$@.new SKEW_LIMIT=$(SHIFT_SKEW_LIMIT) \
-	  $(call OPENROAD_RUN,scripts/top_shift_skew.tcl,$(FINAL_DIR)/shift_skew.log) > /dev/null
 	mv $@.new $@
 	cat $@
 
