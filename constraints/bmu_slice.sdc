@@ -52,9 +52,14 @@ if {$mode in {func bist}} {
 
 # bist multiplexers
 # in bist mode the BIST unit owns every memory port. The select register stores 1 and drives its
-# complement from QN, so the pin is held at 0.
+# complement from QN, so the pin is held at 0. Synthesis keeps the register's RTL name and adds a
+# tag for the kind of cell, which changes with the cell, so the tag is matched by pattern.
 if {$mode eq "bist"} {
-  set_case_analysis 0 [get_pins {u_bist.bist_sel_q$_DFFE_PP_/QN}]
+  set bist_select [get_pins -quiet {u_bist.bist_sel_q$*/QN}]
+  if {[llength $bist_select] != 1} {
+    error "bmu_slice.sdc: [llength $bist_select] pins match the BIST select register's QN"
+  }
+  set_case_analysis 0 $bist_select
 }
 
 # link ports, by interface

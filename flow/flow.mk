@@ -343,7 +343,7 @@ $(REPORTS_DIR)/vt_share.txt: $(B)/placed.def scripts/vt_share.py
 	cat $@
 
 # the floorplan check must fail on a layout with a turned macro
-slice-check-test: $(B)/placed.def $(B)/scan_chains.txt
+slice-check-test: $(B)/placed.def $(B)/scan_chains.txt $(B)/1_synth.v
 	@mkdir -p $(B)/tests
 	python3 tests/turn_macro.py $(B)/placed.def $(B)/tests/turned.def
 	@if CHECK_DEF=$(B)/tests/turned.def CHECK_CHAINS=$(B)/scan_chains.txt CHECK_REPORT=$(B)/tests/turned.txt \
@@ -352,6 +352,12 @@ slice-check-test: $(B)/placed.def $(B)/scan_chains.txt
 	  echo "check_floorplan passed a turned macro"; exit 1; fi
 	@grep '^FAIL orientation' $(B)/tests/turned.txt
 	@echo "check_floorplan fails on a turned macro, as it should"
+	sed 's/u_bist\.bist_sel_q\$$[A-Z_]*/u_bist.bist_select_renamed/g' $(B)/1_synth.v > $(B)/tests/renamed_select.v
+	@if SIGNOFF_MODE=bist SYNTH_NETLIST=$(B)/tests/renamed_select.v \
+	  $(call PNR_RUN,$(FLOW_DIR)/constraints.tcl,$(B)/tests/renamed_select.log) > /dev/null; then \
+	  echo "the bist constraints passed a netlist without the BIST select register"; exit 1; fi
+	@grep -m1 'pins match the BIST select' $(B)/tests/renamed_select.log
+	@echo "the bist constraints stop on a netlist without the BIST select register, as they should"
 
 slice-clean:
 	rm -rf $(B)
