@@ -63,7 +63,7 @@ own-checks: layout
 	$(MAKE) -f flow/top.mk top-channels top-scan-check top-vt-share
 	$(MAKE) -f flow/sim.mk sim-all
 	$(MAKE) -f flow/analysis.mk sram-activity ir-shift-slice ir-bist-slice ir-shift-top ir-bist-top ir-limit-test flat-timing \
-	  shift-skew shift-skew-test
+	  shift-skew shift-skew-test cell-counts
 	$(MAKE) batch-power batch-power-test
 
 # pictures of both routed levels for the documents
@@ -113,6 +113,6 @@ $(BATCH_DIR)/%/bench: $(BATCH_FILES)
 	  --top-module bmu_tb -Mdir $(@D)/obj -o ../bench -j 8 $(BATCH_FILES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # power, IR drop and flat timing of the routed levels, outside CI
-.PHONY: sram-activity ir-shift-slice ir-bist-slice ir-shift-top ir-bist-top ir-limit-test flat-timing shift-skew shift-skew-test
-sram-activity ir-shift-slice ir-bist-slice ir-shift-top ir-bist-top ir-limit-test flat-timing shift-skew shift-skew-test:
+.PHONY: sram-activity ir-shift-slice ir-bist-slice ir-shift-top ir-bist-top ir-limit-test flat-timing shift-skew shift-skew-test cell-counts
+sram-activity ir-shift-slice ir-bist-slice ir-shift-top ir-bist-top ir-limit-test flat-timing shift-skew shift-skew-test cell-counts:
 	$(MAKE) -f flow/analysis.mk $@

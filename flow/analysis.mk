@@ -277,3 +277,13 @@ shift-skew-test: $(SHIFT_SKEW)/slow.txt
 	  echo "shift-skew passed a limit of 10 ps"; exit 1; fi
 	@grep -h '^FAIL' $(SHIFT_SKEW)/limit_test/slow.txt
 	@echo "shift-skew fails at a limit of 10 ps, as it should"
+
+# size against the plan
+.PHONY: cell-counts
+cell-counts: $(ANALYSIS)/cell_counts.txt
+
+$(ANALYSIS)/cell_counts.txt: $(SLICE)/final.def $(TOP)/final/bmu.def scripts/cell_counts.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_counts.py --slice $(SLICE)/final.def --top $(TOP)/final/bmu.def > $@.new
+	@mv $@.new $@
+	@cat $@
