@@ -48,5 +48,7 @@ writer.deselect_all_layers()
 writer.select_all_layers()
 writer.clear_cells()
 writer.add_cell(top.cell_index())
+# no dates in the stream, so that a rebuild gives the same bytes
+writer.gds2_write_timestamps = False
 layout.write(out_file, writer)
 print(f"stream_gds: {out_file} with {len(list(top.called_cells()))} cells; without a layout, as allowed: {' '.join(sorted(empty_allowed))}")

@@ -56,7 +56,10 @@ def main():
     if missing:
         sys.exit(f"no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
-    layout.write(args.out)
+    # no dates in the stream, so that a rebuild gives the same bytes
+    writer = kdb.SaveLayoutOptions()
+    writer.gds2_write_timestamps = False
+    layout.write(args.out, writer)
     print(f"wrote {args.out}: top cell {top.name}, {len(used)} cells placed")
 
 
