@@ -1,0 +1,430 @@
+Integration notes of PAHRUMP-BMU
+================================
+
+PAHRUMP-BMU enters the chip as the hard block ``bmu``, two instances to a
+router. Each instance holds eight copies of the hardened slice ``bmu_slice``
+(``u_slice0`` to ``u_slice7``) and is built in ASAP7 for 800 MHz. Ports,
+registers and reset behaviour are given in *Interface of PAHRUMP-BMU*, and
+the structure and budgets in *Specification of PAHRUMP-BMU*. Figures measured
+on the layouts stand in the table under Measured figures, each with the run
+that gave it, as recorded in *Runs*.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels from the routed build into
+``build/handoff``. The chip places and routes ``bmu`` by its LEF and Liberty.
+The slice's views are needed only where the chip reads the block flat, as
+for flat timing, since the top's GDS already holds the slices' layouts.
+
+==================================  ========================================================
+File                                Content
+==================================  ========================================================
+``bmu.lef``                         abstract of the top (see Outline and pins, and Routing
+                                    layers)
+``bmu_slow.lib``, ``bmu_fast.lib``  timing model of the whole top, slices included
+``bmu.v``                           routed netlist of the top without taps and fill, with
+                                    eight instances of ``bmu_slice``
+``bmu.spef``                        parasitics of the top's own nets
+``bmu.gds``                         layout of the top with the cells' and the slices'
+                                    layouts merged in
+``bmu_<mode>.sdc``                  constraints of the top, one file for each mode
+                                    (``func``, ``bist``, ``shift``, ``capture``)
+``bmu_scan_chains.txt``             scan chains of the top, through the slices (see Scan)
+``bmu_slice.lef``                   abstract of the slice, 101.52 x 161.73 um, signal pins
+                                    on M5 along its north edge, supply pins on its M6 straps
+``bmu_slice_<corner>.lib``          timing model of the slice at ``slow``, ``typical`` and
+                                    ``fast``
+``bmu_slice.v``                     routed netlist of the slice
+``bmu_slice.spef``                  parasitics of the slice
+``bmu_slice.gds``                   layout of the slice
+``bmu_slice_<mode>.sdc``            constraints of the slice, one file for each mode
+``bmu_slice_scan_chains.txt``       scan chains of the slice
+``bist_results.txt``                BIST over APB, simulated on the routed netlists (see
+                                    Memory BIST)
+==================================  ========================================================
+
+Each constraint file stands alone. It sets its mode's clocks, case analysis
+and exceptions, and its port budgets have the clock arrival of the routed
+tree resolved into them. The eight constraint files, the chain files
+in the form described under Scan, and ``bist_results.txt`` are being added
+to ``make handoff`` now. Until they land, the target copies the project's two
+constraint files, ``bmu.sdc`` and ``bmu_slice.sdc``, which take the mode from
+a variable and source a helper of the sign-off command for the budgets.
+
+=========  =======  ======  ===========  ===========
+Corner     Process  Supply  Temperature  Views
+=========  =======  ======  ===========  ===========
+slow       SS       0.63 V  100 C        both levels
+typical    TT       0.70 V  25 C         slice only
+fast       FF       0.77 V  0 C          both levels
+=========  =======  ======  ===========  ===========
+
+The top has no typical Liberty view, although sign-off timed it at all three
+corners, and power and IR drop are given at the typical corner. Each SPEF is
+one extraction that serves every corner, because the kit has one set of RC
+rules. For flat analysis the top's netlist and SPEF are read with the
+slice's netlist, and ``bmu_slice.spef`` is read once for each of the eight
+instances.
+
+The memories inside the slice (``fakeram7_256x34``, ``fakeram_256x64`` and
+``fakeregfile_128x64``) come with the kit's platform, with a LEF and a
+typical Liberty view and no layout. They are empty cells in both GDS files,
+and their views are not part of the hand-off.
+
+Outline and pins
+----------------
+
+The block is an L, a rectangle twice as wide as it is tall less its
+north-east quarter, which the chip leaves to the queue scheduler. Its size
+follows from the slice and the 12 um channels (*Specification of
+PAHRUMP-BMU*, section Floorplan). Coordinates are in the block's frame at
+orientation R0, in um.
+
+============================  ================================================
+Item                          Value
+============================  ================================================
+bounding box                  741.96 x 370.98, 275,252 um2
+area of the L                 206,439 um2
+vertices, counter-clockwise   (0, 0), (741.96, 0), (741.96, 185.49),
+                              (370.98, 185.49), (370.98, 370.98), (0, 370.98)
+inside corner                 (370.98, 185.49)
+notch                         x from 370.98 to 741.96, y from 185.49 to 370.98
+============================  ================================================
+
+=====================  ================================  ======================  =====  ===================
+Group                  Pins                              Edge                    Layer  Span (um)
+=====================  ================================  ======================  =====  ===================
+ingress, ports 0 to 3  ``alloc_*``                       south, y = 0            M5     x 250.6 to 301.4
+clock and core reset   ``clk``, ``rst_n``                south, y = 0            M5     x 307.92 and 308.88
+ingress, ports 4 to 7  ``alloc_*``                       south, y = 0            M5     x 315.4 to 366.0
+release                ``rel_*``                         west, x = 0             M4     y 175.8 to 183.4
+APB                    ``pclk``, ``presetn``, ``apb_*``  notch edge, x = 370.98  M4     y 187.0 to 195.0
+test                   ``test_mode``, ``scan_en``,       notch edge, x = 370.98  M4     y 195.1 to 198.6
+                       ``scan_clk0`` to ``scan_clk3``,
+                       ``scan_in``, ``scan_out``
+supply                 ``VDD``, ``VSS``                  straps over the L       M9     see Supply bumps
+=====================  ================================  ======================  =====  ===================
+
+Pins on the south and west edges touch the outline. Pins on the notch edge
+stand 0.1 um inside it and reach 0.4 um into the block, because a pin that
+touches the notch breaks end-of-line spacing against it.
+
+Routing layers
+--------------
+
+==============  ==========  ===================  ============================
+Level           Signals     Supply               Obstructed in the abstract
+==============  ==========  ===================  ============================
+``bmu``         M2 to M7    M1, M2, M5 to M9     M1 to M9 and the pad layer
+``bmu_slice``   M2 to M6    M1, M2, M5, M6       M1 to M6
+==============  ==========  ===================  ============================
+
+M1 and M2 carry the rails and the upper layers the straps. The top's signals
+cross a slice only on M7, which runs north and south. M8 and M9 carry supply
+alone, and the M9 straps run over the whole L. Each abstract obstructs its
+layers over its whole bounding box, so the chip may not route over the block
+on any layer.
+
+The obstruction of the top's abstract also covers the notch, although the
+layout leaves the notch empty. With this abstract the chip can neither place
+the queue scheduler in the notch nor reach the APB and test pins on the notch
+edge. Both need an abstract whose obstructions follow the L, which the
+project has not made yet.
+
+Supply bumps
+------------
+
+VDD and VSS bumps stand at 50 um pitch over the whole L, each a 16 um pad on
+three M9 straps of 1.6 um, 5.6 um apart. VDD and VSS columns alternate every
+25 um, and the rows of the two nets are staggered by 25 um. A bump is placed
+wherever its pad lies wholly within the L.
+
+=====  ==============================  ==================================================
+Net    Bump centres (um)               Bumps
+=====  ==============================  ==================================================
+VDD    x = 12.5 + 50 i, y = 25 + 50 j  84, of which 56 in the west half and 28 in the
+                                       south-east quarter
+VSS    x = 37.5 + 50 i, y = 50 + 50 j  70, of which 49 in the west half and 21 in the
+                                       south-east quarter
+=====  ==============================  ==================================================
+
+The sign-off IR check feeds the grid with ideal supplies at the strap points
+under these pads (252 for VDD, 210 for VSS). The drop figures hold only for
+a chip that places a bump of the right net at every one of them. The pattern
+repeats every 50 um, and two instances in the same orientation whose origins
+differ by a multiple of 50 um in x and in y share one bump grid.
+
+The static IR-drop limit is 3% at 1.25 times the peak functional power,
+which is 2.4% at the workload's peak. It is shared as 0.8% in the slice and
+1.6% in the top, from the bumps to the slice's pins. Shift is held to 3% in
+total (1.0% and 2.0%), and BIST to the functional shares. The whole budget
+lies inside the block, with ideal supplies at the bumps. The project sets no
+share for the chip's supply network up to the bumps, and only static drop
+was analysed. The fill of both levels includes the kit's decap cells, and
+decap at the chip is not decided. The power that the bumps of one instance
+must supply in each mode is given under Measured figures.
+
+Clocks
+------
+
+=============  ========  ========================  ==========================================
+Clock          Rate      Modes                     Logic clocked
+=============  ========  ========================  ==========================================
+``clk``        800 MHz   ``func``, ``bist``        the core of the top and of every slice
+``pclk``       100 MHz   ``func``, ``bist``        the top's APB registers
+``scan_clk0``  200 MHz   ``shift``, ``capture``    group 0: the top with its APB registers,
+                                                   slices 0 and 1
+``scan_clk1``  200 MHz   ``shift``, ``capture``    group 1: slices 2 and 3
+``scan_clk2``  200 MHz   ``shift``, ``capture``    group 2: slices 4 and 5
+``scan_clk3``  200 MHz   ``shift``, ``capture``    group 3: slices 6 and 7
+=============  ========  ========================  ==========================================
+
+``pclk`` is asynchronous to ``clk``. Five clock multiplexers in the top
+select ``clk`` or each group's scan clock, and ``pclk`` or ``scan_clk0``,
+with ``test_mode``. The scan clocks are tied low in functional use, and
+``clk`` and ``pclk`` are held low in the test modes.
+
+The four scan clocks come from one tester clock at fixed offsets. In shift
+they rise a quarter period apart, at 0, 1.25, 2.5 and 3.75 ns. In capture one
+group's scan clock is pulsed while the other three stay low. The four ports
+need not arrive within the 10 ps hold uncertainty of each other, and a link
+register of one group would otherwise race the capture edge of the slice it
+feeds in another group. The capture constraints also time the four clocks
+aligned at 0 ns, as a further check.
+
+Each clock reaches the top's registers through its own tree, and the port
+budgets count from its mean arrival there (see Port budgets). The Liberty
+views carry this insertion delay as clock tree path arcs on ``clk`` and
+``pclk``. A chip register that drives or samples a port keeps the whole
+budget only when its own clock arrives at about that time, and the chip's
+tree can take the arcs as the insertion delay of the block's clock pins.
+
+Resets and test controls
+------------------------
+
+``rst_n`` resets the core and ``presetn`` the APB registers. Each is
+asynchronous, active low and synchronized by two stages on assertion and on
+release. The clock of each domain must run while its reset is low, because
+every other register resets synchronously. The interface asks for no order
+between the two resets, and the bench applies each alone as well as both
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Shortest pulse
+     - Ports
+   * - ``rst_n`` falls
+     - 4 ``clk`` cycles
+     - ``alloc_req_ready`` and ``rel_ready`` fall just after the second ``clk`` edge, and ``alloc_rsp_valid`` is low from the third
+   * - ``rst_n`` rises
+     -
+     - the ports reopen once every slice has swept its memories and has been sent four pages, about 1,100 cycles after the synchronized release
+   * - ``presetn`` falls
+     - 2 ``pclk`` cycles
+     - traffic runs on, and ``apb_ready``, ``apb_slverr``, ``apb_rdata`` and ``apb_irq`` read 0
+   * - ``presetn`` rises
+     -
+     - an access is served from the second ``pclk`` edge after the release
+   * - BIST start
+     -
+     - the ports close within 2 ``clk`` cycles and reopen as after a core reset
+
+A core reset or a BIST run ends every lease of the instance, and egress must
+then drop every cell of that instance that it holds (*Interface of
+PAHRUMP-BMU*, section Resets).
+
+===========  =============  ===========  ===========  ==============================
+Mode         ``test_mode``  ``scan_en``  clk, pclk    scan clocks
+===========  =============  ===========  ===========  ==============================
+``func``     0              0            running      low
+``bist``     0              0            running      low
+``shift``    1              1            low          200 MHz, staggered by 1.25 ns
+``capture``  1              0            low          one group pulsed at a time
+===========  =============  ===========  ===========  ==============================
+
+``bist`` is a timing mode of the functional pins, entered by the register
+write described under Memory BIST. ``test_mode`` and ``scan_en`` are static
+within a mode. While ``test_mode`` is high the reset synchronizers are
+bypassed and the SRAM enables are held off, which keeps SRAM power out of the
+shift load. The tester then changes ``rst_n`` and ``presetn`` only between
+patterns.
+
+Scan
+----
+
+Each instance has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain
+``i`` runs through the top's segment ``i`` and then through segment ``i`` of
+slices 0 to 7 in order. A lockup latch (``DLLx1_ASAP7_75t_R``) sits where a
+chain passes from one group to the next, between slices 1 and 2, 3 and 4,
+and 5 and 6. It is clocked by the launching group's clock and is open while
+that clock is low. Every scan flip-flop drives its scan output from QN, so a
+bit is inverted at every flip-flop, and a chain inverts when its count of
+flip-flops is odd. The latches do not invert.
+
+=========  =============  ===============  ==========  =======  =========
+Chains     Top segment    Slice segment    Flip-flops  Latches  Inverting
+=========  =============  ===============  ==========  =======  =========
+0 to 7     595            159              1,867       3        yes
+8 to 11    596            158              1,860       3        no
+12 to 15   595            158              1,859       3        yes
+=========  =============  ===============  ==========  =======  =========
+
+The lengths are those of the layout of R21, and they follow the layout. The
+slice has 16 chains of its own on its one clock pin, of 159 flip-flops
+(chains 0 to 7) and 158 (chains 8 to 15). Each chain file lists every
+element in shift order with its scan group. The top's file also gives the
+clock of each group, the values of ``test_mode`` and ``scan_en`` in shift
+and capture, the offsets of the scan clocks, the lockup latches, the
+inversion of each chain and the capture rule. The slice's file is being
+extended to the same form.
+
+The project has not decided the chip-level scan plan, such as whether the
+chains of the two instances are joined or each instance has tester channels
+of its own.
+
+Memory BIST
+-----------
+
+BIST is run over APB, with the register fields of *Interface of
+PAHRUMP-BMU*, section Registers.
+
+#. Read ``STATUS`` (0x004) until ``core_busy`` and ``bist_busy`` both read 0.
+   A start during reset or sweep ends with ``apb_slverr``, and a start
+   during a run is ignored.
+#. To be told of the end by interrupt, set bit 8 of ``IRQ_ENABLE`` (0x00C).
+#. Write 1 to ``BIST_CTRL`` (0x040). The write completes at once and the
+   ports close. Requests already accepted are still answered, and releases
+   already accepted are dropped.
+#. Wait for ``apb_irq`` with bit 8 of ``IRQ_STATUS``, or until
+   ``STATUS.bist_busy`` reads 0, which it does once the ports have reopened.
+   Core-side registers answer ``apb_slverr`` during the closing sweep, and
+   such a read is repeated.
+#. Read ``BIST_STATUS`` (0x044). Bit 0 is set once the run has ended, and
+   bits 15 to 8 hold one fail bit for each slice.
+#. Clear bit 8 of ``IRQ_STATUS`` by writing 1 to it.
+
+The run ends with a reset of all traffic state, and every slice register
+returns to its reset value, each slice's ``BIST_RESULT`` included. The result
+of a run therefore stands in ``BIST_STATUS``, which keeps it until the next
+core reset. A run takes about 10,240 ``clk`` cycles of March C- and the
+1,024 cycles of the sweep, and each slice's SRAM power stays within 12 mW
+throughout.
+
+``bist_results.txt`` records this sequence on the routed netlist of the top
+with eight copies of the slice's routed netlist, once in four states from X
+and once in two states from random values. It gives the times of the reset,
+the start, the closed ports, the read of ``BIST_STATUS`` with its fail bits
+and the reopened ports.
+
+Port budgets
+------------
+
+A budget is the part of the cycle that belongs to the chip's side of a port,
+wires included. An input may arrive at the pin up to the budget after the
+clock's arrival at the block's registers. An output reaches the pin early
+enough to leave the chip's side the budget before the next such arrival, its
+setup included. The minimum delays are 0 both ways. The budgets count from
+the register whose clock arrives nearest the mean over the top's registers
+of that clock, at every corner, and every register on a port path lies close
+to that mean (see Measured figures).
+
+==========================  ==============  ==========================
+Ports                       Clock           Budget, inputs and outputs
+==========================  ==============  ==========================
+``alloc_*`` (ingress)       ``clk``         560 ps
+``rel_*`` (release)         ``clk``         625 ps
+``apb_*``                   ``pclk``        5 ns
+``scan_in``, ``scan_out``   ``scan_clk0``   500 ps
+==========================  ==============  ==========================
+
+The ingress, release and APB budgets are the specification's. In shift and
+capture the same budgets count from ``scan_clk0``, and the APB budget is
+2.5 ns, half the scan period. Paths from ``rst_n`` and ``presetn`` are
+bounded to 1.25 ns without clock latency and have no hold check. The
+constraints also assume an input driven by ``BUFx4_ASAP7_75t_R``, 4 fF on
+every output, an uncertainty of 40 ps for setup and 10 ps for hold, 5%
+derates on cells and nets, and 10% on the memories, which have a typical
+view only.
+
+Estimates
+---------
+
+The SRAMs and register files have a typical Liberty view and an abstract
+only. These figures rest on them and are estimates:
+
+* Power and static IR drop of both levels in every mode. The top counts each
+  slice at 16.4 mW, its logic as measured in the slice's own run and its
+  SRAMs at the specification's figures at their accessed fractions. The
+  slice's own run counts its SRAMs at their Liberty power, which is above
+  those figures.
+* The SRAM power of a sweep or BIST batch, which is taken at the
+  specification's figures.
+* Timing of the paths into and out of the memories, where the typical view
+  with 10% derates stands in for the slow and fast corners. The slice's slack
+  includes such paths.
+
+The GDS files hold no layout of the memories. The DRC deck of the sign-off
+command read a fifth of each die's windows (570 of 2,850 at the top in R21).
+
+Two instances on one router
+---------------------------
+
+The two instances share nothing inside. Each holds its own pool, pages,
+registers and BIST, and no signal passes between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Between the two instances
+   * - resets
+     - Each instance synchronizes its own ``rst_n`` and ``presetn``. Whether the chip drives both instances from one reset is not decided. A core reset or BIST run of one instance ends the leases of that instance only.
+   * - APB
+     - Each instance is a complete APB slave with its own ``apb_sel``, a 12-bit address space and its own ``apb_irq``. The chip's decoder gives each its own select.
+   * - clocks
+     - The blocks need no phase relation between their clocks, because no path runs between them. Each instance's budgets count from its own clock arrival. Whether both take ``clk`` from one source is not decided.
+   * - scan
+     - Each instance has its own 16 chains, four scan clocks, ``test_mode`` and ``scan_en``, and captures one group at a time. The chip-level scan plan is not decided.
+   * - supply
+     - Each instance needs its own 84 VDD and 70 VSS bumps in its pattern. Its IR budget holds with ideal supplies at those bumps, and the chip's drop up to them is not budgeted for one instance or for two. The power figures are those of one instance.
+   * - spacing
+     - The project sets no halo or spacing between the two. Chip wires pass around the blocks, because the abstract blocks every layer over the bounding box.
+
+Measured figures
+----------------
+
+Each figure is that of the named run in *Runs*. R18, R20 and R21 ran on the
+layouts of commit 959b356, and R22 on the bench of commit f85a469. Power and IR drop are at the typical corner (0.70 V), setup at SS
+and hold at FF. Rows marked as estimates rest on the memories' views or on
+the specification's SRAM power (see Estimates).
+
+================================================================  ============================  ===  ========
+Figure                                                            Value                         Run  Estimate
+================================================================  ============================  ===  ========
+power of the top at the workload's peak, slices included          150.4 mW                      R21  yes
+power of the top in BIST, worst batch                             155.5 mW                      R20  yes
+power of the top in shift                                         60.2 mW                       R20  yes
+power of the slice at the workload, its own run                   45.5 mW                       R18  yes
+static IR drop of the top at the bumps, functional (limit 1.6%)   1.443% VDD, 1.521% VSS        R21  yes
+static IR drop of the slice, functional (limit 0.8%)              0.445% VDD, 0.590% VSS        R18  yes
+static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.551% and 0.597%             R20  yes
+static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.730% and 0.291%             R20  yes
+SRAM power of a sweep or BIST batch, each slice (limit 12 mW)     12 mW                         R22  yes
+mean arrival of ``clk`` at the top's registers, SS, TT and FF     680, 476 and 360 ps           R21
+mean arrival of ``pclk``, SS, TT and FF                           633, 442 and 332 ps           R21
+mean arrival of ``scan_clk0`` in shift, SS, TT and FF             648, 452 and 341 ps           R21
+farthest port register from the mean at SS, ``clk`` and ``pclk``  19.0 and 1.7 ps               R21
+skew within shift groups 0 to 3 (limit 100 ps)                    60.2, 40.1, 53.9 and 2.6 ps   R20
+setup and hold slack of the top, every mode, slices by views      +12.8 and +19.0 ps            R21
+setup and hold slack of the slice, every mode                     +44.4 and +6.0 ps             R18  yes
+setup and hold slack between registers, flat across the levels    +34.4 and +11.1 ps            R20
+ports open after a core reset, routed netlists                    1.39 us into the run, about   R20
+                                                                  1,050 ``clk`` cycles after
+                                                                  ``rst_n`` rose at 76 ns
+BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no  R20
+                                                                  failing slice 14.91 us after
+                                                                  the start, ports open again
+================================================================  ============================  ===  ========
