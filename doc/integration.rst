@@ -123,14 +123,16 @@ Level           Signals     Supply               Obstructed in the abstract
 M1 and M2 carry the rails and the upper layers the straps. The top's signals
 cross a slice only on M7, which runs north and south. M8 and M9 carry supply
 alone, and the M9 straps run over the whole L. Each abstract obstructs its
-layers over its whole bounding box, so the chip may not route over the block
-on any layer.
+layers over the whole block, so the chip may not route over the block on any
+layer.
 
-The obstruction of the top's abstract also covers the notch, although the
-layout leaves the notch empty. With this abstract the chip can neither place
-the queue scheduler in the notch nor reach the APB and test pins on the notch
-edge. Both need an abstract whose obstructions follow the L, which the
-project has not made yet.
+The top's abstract obstructs each layer over the L alone, as two rectangles
+(the south half and the north-west quarter). The notch is free on every
+layer, so the chip can route in it and reach the APB and test pins on its
+edge. The abstract's ``SIZE`` is still the bounding box, because the kit's
+technology LEF has no overlap layer to draw a block of another shape. A chip
+placer that blocks a macro's whole ``SIZE`` must be given the notch as
+placeable area before the queue scheduler is placed there.
 
 Supply bumps
 ------------

@@ -551,7 +551,7 @@ The SRAMs take 5,528 um2. The plan sized the slice at about 108 x 157 um for
 eight page-state banks, the largest setting and so the nearest to the plan,
 and about 2,100 um2 of cells, which grow by a factor of about 1.23 with scan,
 the clock tree and repair. At 53% of the core, cells, taps and SRAMs counted
-together, that sets the slice at 101.95 x 161.73 um with aisles of about
+together, that sets the slice at 101.52 x 161.73 um with aisles of about
 11.5 um. The height follows from the tallest column (126 um), the 27 um band
 at the north edge and the margins. The planned size of a slice is therefore
 about 16,300 cells as synthesized and 22,000 as placed.
@@ -579,7 +579,7 @@ north and south, so every east-west run to T uses a channel.
 
 The tiles are sized for a slice of 108.9 x 161.7 um, so the outline is
 741.96 x 370.98 um, and the L covers 206,439 um2. The slices of the routed
-design are 101.95 um wide and sit in their tiles with the spare width in the
+design are 101.52 um wide and sit in their tiles with the spare width in the
 vertical gaps. The west half has 11.76 um of height to spare, which lies as a
 band along its north edge with no rows, so that no channel exceeds 12 um.
 
@@ -637,7 +637,7 @@ segments, so the routed design carries at most 280 signals across the busiest
 channel. Ingress pins lie on the south edge of T, release pins on the west
 edge at the mouth of the middle channel, APB, test and ``pclk`` pins on the
 notch edges near the inside corner, and ``clk`` and ``rst_n`` on the south edge
-of T beside the clock multiplexers.
+of T, below the clock multiplexers at the middle of T.
 
 Budgets
 -------
