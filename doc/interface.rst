@@ -463,7 +463,7 @@ Slice registers
    * - 9
      - ``BIST_RESULT``
      - RO
-     - 13:0 failed SRAMs of the last run (0 to 7 page state, 8 and 9 ring, 10 to 13 open-page table); 15 done
+     - 13:0 failed SRAMs found so far in the BIST run in progress (0 to 7 page state, 8 and 9 ring, 10 to 13 open-page table); 15 done; cleared by the run's closing reset
    * - 10
      - ``STASH_COUNT``
      - RO
@@ -520,6 +520,19 @@ write completes at once. A run proceeds as follows:
    core-side registers of the top. Slice registers return to their reset
    values. Every slice sweeps its memories and the ports reopen as after a
    core reset.
+
+The batches run in this order, counted in cycles from the slice's start:
+page-state SRAMs 0 to 3 (0 to 2,559), page-state SRAMs 4 to 7 (2,560 to
+5,119), table memories 0 and 1 (5,120 to 6,399), table memories 2 and 3
+(6,400 to 7,679) and both ring SRAMs (7,680 to 10,239). A slice sets a
+memory's bit in ``BIST_RESULT`` in the cycle after the read that finds the
+fault, and the bit stays set until the run's closing reset, which clears
+``BIST_RESULT`` with every other slice register. After the run,
+``BIST_STATUS`` names the failing slices only. To name a failing memory,
+software reads each slice's ``BIST_RESULT`` during the run. Once the closing
+reset has begun, such a read ends with ``apb_slverr``. A fault that is found
+late in the ring batch can be cleared before a read sees it, and is then seen
+only in ``BIST_STATUS``.
 
 A BIST run ends every lease: egress must drop the cells it holds, as after a
 core reset. ``STATUS.bist_busy`` is 1 from the start until the ports reopen,
