@@ -311,7 +311,11 @@ PAHRUMP-BMU*, section Registers.
 The run ends with a reset of all traffic state, and every slice register
 returns to its reset value, each slice's ``BIST_RESULT`` included. The result
 of a run therefore stands in ``BIST_STATUS``, which keeps it until the next
-core reset. A run takes about 10,240 ``clk`` cycles of March C- and the
+core reset, and names the failing slices only. To name a failing memory, read
+each slice's ``BIST_RESULT`` between steps 3 and 4, while the run is in
+progress. Its bits gather the memories found faulty so far, and a read ends
+with ``apb_slverr`` once the closing reset has begun. *Interface of
+PAHRUMP-BMU*, section Memory BIST, gives the batch order in cycles. A run takes about 10,240 ``clk`` cycles of March C- and the
 1,024 cycles of the sweep, and each slice's SRAM power stays within 12 mW
 throughout.
 
