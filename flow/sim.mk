@@ -41,6 +41,21 @@ BIST_FILES_netlist := $(MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) tests/sim/bist_t
 BIST_FILES_rtl := $(MODELS) $(TOP_RTL) $(SLICE_NETLIST) tests/sim/bist_top.sv
 BIST_FILES := $(BIST_FILES_$(BIST_TOP))
 BIST_SEED := 1
+BIST_RESULTS := $(S)/bist_results.txt
+
+# the same run with memory models that can hold one cell stuck
+FAULT_MODELS := tests/sim/fault_ram_256x34.sv tests/sim/fault_ram_256x64.sv tests/sim/fault_regfile_128x64.sv
+BIST_PLANT_FILES := tests/sim/memory_fault.sv $(CELL_MODELS) $(FAULT_MODELS) $(filter-out $(MODELS),$(BIST_FILES))
+
+# a stuck cell in one memory of each kind, each in a slice of its own, and the slice and
+# BIST_RESULT bit that must report it
+PLANTS := page_state ring table
+FAULT_page_state := '+fault_memory=dut.u_slice2.g_ps[5].u_sram.u_ram' +fault_word=90 +fault_bit=17 +fault_value=1
+EXPECT_page_state := +expect_slice=2 +expect_memory=5
+FAULT_ring := '+fault_memory=dut.u_slice4.g_ring[1].u_sram.u_ram' +fault_word=200 +fault_bit=40 +fault_value=0
+EXPECT_ring := +expect_slice=4 +expect_memory=9
+FAULT_table := '+fault_memory=dut.u_slice6.g_table[2].u_rf.u_ram' +fault_word=100 +fault_bit=20 +fault_value=1
+EXPECT_table := +expect_slice=6 +expect_memory=12
 
 # failure tests
 BROKEN_CHAIN := 3
@@ -59,6 +74,10 @@ SCAN_TOP_FAULT := ^FAIL  chain 0: .* after [0-9]+ shifts
 XCHECK_SLICE_FAULT := ^FAIL  $(subst [,\[,$(UNRESET_PORT)) is x
 XCHECK_TOP_FAULT := ^FAIL  $(subst [,\[,$(UNRESET_TOP_PORT)) is x
 BIST_FAULT := ^bist FAIL .* fail bits 11111111
+PLANT_UNEXPECTED := ^bist FAIL .* slice 2 BIST_RESULT 00000020 in the March, expected 00000000
+PLANT_MISSING := ^bist FAIL .* slice 4 BIST_RESULT 00000000 in the March, expected 00000200
+PLANT_ELSEWHERE := ^bist FAIL .* slice 6 BIST_RESULT 00001000 in the March, expected 00002000
+RESULTS_REFUSED := ^  problem +the bench found: .* slice 2 BIST_RESULT 00000020 in the March
 
 SIM_TIMEOUT := 600
 
@@ -69,6 +88,7 @@ define sim_run
 	@start=$$(date +%s); status=0; timeout $(SIM_TIMEOUT) $(1) > $(2) 2>&1 || status=$$?; \
 	grep -E '^(FAIL|[a-z ]+: (PASS|FAIL))' $(2) || true; \
 	seconds=$$(( $$(date +%s) - start )); \
+	echo "run: exit $$status after $$seconds s" >> $(2); \
 	if [ $$status -eq 0 ] && grep -q '$(3)' $(2); then echo "$(4): pass in $$seconds s ($(2))"; \
 	else echo "$(4): FAIL, exit $$status after $$seconds s ($(2))"; tail -n 5 $(2); exit 1; fi
 endef
@@ -97,10 +117,12 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: sim-cells sim-scan-slice sim-scan-slice-test sim-scan-top sim-scan-top-test sim-xcheck-slice \
   sim-xcheck-slice-test sim-xcheck-top sim-xcheck-top-test sim-bist-netlist sim-bist-netlist-test \
-  sim-slice sim-top sim-all sim-clean FORCE
+  sim-bist-planted sim-bist-planted-test sim-bist-results sim-bist-results-test sim-slice sim-top sim-all \
+  sim-clean FORCE
 
 sim-slice: sim-scan-slice sim-scan-slice-test sim-xcheck-slice sim-xcheck-slice-test
-sim-top: sim-scan-top sim-scan-top-test sim-xcheck-top sim-xcheck-top-test sim-bist-netlist sim-bist-netlist-test
+sim-top: sim-scan-top sim-scan-top-test sim-xcheck-top sim-xcheck-top-test sim-bist-netlist sim-bist-netlist-test \
+  sim-bist-planted sim-bist-planted-test sim-bist-results sim-bist-results-test
 sim-all: sim-slice sim-top
 
 sim-cells: $(CELL_MODELS)
@@ -119,6 +141,7 @@ $(eval $(call bench,xcheck_top,xcheck_top,$(XCHECK_TOP_FILES)))
 $(eval $(call bench,xcheck_top_test,xcheck_top,$(XCHECK_TOP_TEST_FILES)))
 $(eval $(call bench,bist,bist_top,$(BIST_FILES)))
 $(eval $(call bench,bist_test,bist_top,$(BIST_TEST_FILES)))
+$(eval $(call bench,bist_plant,bist_top,$(BIST_PLANT_FILES)))
 
 # scan shift of the slice
 $(S)/scan_slice/chains.txt: $(SLICE_CHAINS) scripts/sim_scan_chains.py
@@ -177,16 +200,49 @@ sim-xcheck-top-test: $(S)/xcheck_top_test/files.f
 sim-bist-netlist: $(S)/bist/files.f $(S)/bist/obj/run
 	$(call sim_run,$(call SIM_FOUR_STATE,bist_top,$<),$(S)/bist/four_state.log,bist: PASS,$@ four-state)
 	$(call sim_run,$(S)/bist/obj/run $(call SIM_RANDOM_START,$(BIST_SEED)),$(S)/bist/two_state.log,bist: PASS,$@ two-state)
-	@{ echo "top: $(if $(filter netlist,$(BIST_TOP)),routed netlist $(TOP_NETLIST),RTL (no routed netlist at $(TOP_NETLIST)))"; \
-	  echo "slices: routed netlist $(SLICE_NETLIST), eight instances"; \
-	  echo "four-state run from X:"; grep '^bist' $(S)/bist/four_state.log | sed 's/^/  /'; \
-	  echo "two-state run from random values, seed $(BIST_SEED):"; grep '^bist' $(S)/bist/two_state.log | sed 's/^/  /'; \
-	} > $(S)/bist_result.txt
-	@cat $(S)/bist_result.txt
 
 # a stuck bit in every page-state SRAM must show in the fail bits of all eight slices
 sim-bist-netlist-test: $(S)/bist_test/obj/run
 	$(call sim_run_must_fail,$< $(call SIM_RANDOM_START,$(BIST_SEED)),$(S)/bist_test/run.log,$(BIST_FAULT),$@,a stuck bit in the page-state SRAMs)
+
+# one planted fault a run, in two states only, because a four-state run takes over a minute
+define plant_run
+	$(call sim_run,$(S)/bist_plant/obj/run $(call SIM_RANDOM_START,$(BIST_SEED)) $(FAULT_$(1)) $(EXPECT_$(1)),$(S)/bist_plant/$(1).log,bist: PASS,sim-bist-planted $(1))
+	@test "$$(grep -c '^fault: planted' $(S)/bist_plant/$(1).log)" = 1 || \
+	  { echo "sim-bist-planted $(1): the fault must be planted in exactly one memory"; exit 1; }
+
+endef
+
+sim-bist-planted: $(S)/bist_plant/obj/run
+	$(foreach plant,$(PLANTS),$(call plant_run,$(plant)))
+
+# a planted fault where a clean run is expected, a clean run where a fault is expected, and
+# a fault in the neighbouring memory of the one expected
+sim-bist-planted-test: $(S)/bist_plant/obj/run $(S)/bist/obj/run
+	$(call sim_run_must_fail,$< $(call SIM_RANDOM_START,$(BIST_SEED)) $(FAULT_page_state),$(S)/bist_plant_test/unexpected.log,$(PLANT_UNEXPECTED),$@,a fault where none is expected)
+	$(call sim_run_must_fail,$(S)/bist/obj/run $(call SIM_RANDOM_START,$(BIST_SEED)) $(EXPECT_ring),$(S)/bist_plant_test/missing.log,$(PLANT_MISSING),$@,a clean run where a fault is expected)
+	$(call sim_run_must_fail,$< $(call SIM_RANDOM_START,$(BIST_SEED)) $(FAULT_table) +expect_slice=6 +expect_memory=13,$(S)/bist_plant_test/elsewhere.log,$(PLANT_ELSEWHERE),$@,a fault in another table than the one expected)
+
+# the clean and planted runs in one file for the hand-off
+sim-bist-results: sim-bist-netlist sim-bist-planted
+	python3 scripts/sim_bist_results.py $(if $(filter netlist,$(BIST_TOP)),--netlist $(TOP_NETLIST),--top-rtl) \
+	  --netlist $(SLICE_NETLIST) --bench tests/sim/bist_top.sv --seed $(BIST_SEED) \
+	  --run clean four-state $(S)/bist/four_state.log $(S)/bist/files.f \
+	  --run clean two-state $(S)/bist/two_state.log $(S)/bist/files.f \
+	  $(foreach plant,$(PLANTS),--run $(plant) two-state $(S)/bist_plant/$(plant).log $(S)/bist_plant/files.f) \
+	  -o $(BIST_RESULTS)
+	@cat $(BIST_RESULTS)
+
+# the gathering refuses a run whose bench found a fault it did not expect
+sim-bist-results-test: sim-bist-planted-test
+	@status=0; python3 scripts/sim_bist_results.py --netlist $(SLICE_NETLIST) --bench tests/sim/bist_top.sv \
+	  --seed $(BIST_SEED) --run unexpected two-state $(S)/bist_plant_test/unexpected.log $(S)/bist_plant/files.f \
+	  -o $(S)/bist_plant_test/results.txt > $(S)/bist_plant_test/results.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q -E '$(RESULTS_REFUSED)' $(S)/bist_plant_test/results.log \
+	  && grep -q '^bist results: 1 of 1 runs did not pass' $(S)/bist_plant_test/results.log \
+	  && [ ! -e $(S)/bist_plant_test/results.txt ]; then \
+	  echo "$@: the results refuse a run with an unexpected fault, as they should"; \
+	else echo "$@: the results took a failed run, exit $$status"; cat $(S)/bist_plant_test/results.log; exit 1; fi
 
 FORCE:
 
