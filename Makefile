@@ -73,7 +73,7 @@ pictures: layout
 	cp build/bmu_slice/final.png doc/images/bmu_slice.png
 	cp build/bmu/final/small/bmu.png doc/images/bmu.png
 
-# hand-off views of both levels
+# hand-off views of both levels, and the BIST results on their netlists
 HANDOFF := build/handoff
 
 handoff: layout
@@ -87,6 +87,8 @@ handoff: layout
 	cp build/bmu/views/bmu.lef build/bmu/views/bmu_slow.lib build/bmu/views/bmu_fast.lib $(HANDOFF)/
 	cp build/bmu_slice/scan_chains.txt $(HANDOFF)/bmu_slice_scan_chains.txt
 	cp build/bmu/scan/scan_chains.txt $(HANDOFF)/bmu_scan_chains.txt
+	$(MAKE) -f flow/sim.mk sim-bist-results
+	cp build/sim/bist_results.txt $(HANDOFF)/bist_results.txt
 
 # SRAM power of the sweep and BIST batches, checked by a probe bound into every slice
 # over the bench's bist run, which also sweeps after each reset; the test run holds the
