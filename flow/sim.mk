@@ -10,7 +10,13 @@ SLICE_NETLIST := build/bmu_slice/final.v
 SLICE_CHAINS := build/bmu_slice/scan_chains.txt
 TOP_NETLIST := build/bmu/final/bmu.v
 TOP_CHAINS := build/bmu/scan/scan_chains.txt
+TOP_DEF := build/bmu/final/bmu.def
 SCAN_CHAINS := 16
+
+# chain definitions for the hand-off, traced from the routed netlists
+SCAN_FILES := build/scan
+SLICE_DEFINITIONS := $(SCAN_FILES)/bmu_slice_scan_chains.txt
+TOP_DEFINITIONS := $(SCAN_FILES)/bmu_scan_chains.txt
 
 # cell models
 # the models take only the cells' functions, so one corner serves every threshold voltage
@@ -56,6 +62,8 @@ BIST_TEST_FILES := $(subst sim/macros/fakeram7_256x34.v,tests/sim/stuck_ram_256x
 # what each failure test must find in its log
 SCAN_SLICE_FAULT := ^FAIL  chain $(BROKEN_CHAIN): .* after [0-9]+ shifts
 SCAN_TOP_FAULT := ^FAIL  chain 0: .* after [0-9]+ shifts
+DEFINITIONS_SLICE_FAULT := ^FAIL  chain $(BROKEN_CHAIN): .* drives 2 scan loads
+DEFINITIONS_TOP_FAULT := ^FAIL  chain [0-9]+: .* without a lockup latch
 XCHECK_SLICE_FAULT := ^FAIL  $(subst [,\[,$(UNRESET_PORT)) is x
 XCHECK_TOP_FAULT := ^FAIL  $(subst [,\[,$(UNRESET_TOP_PORT)) is x
 BIST_FAULT := ^bist FAIL .* fail bits 11111111
@@ -95,12 +103,13 @@ $(S)/$(1)/obj/run: $(S)/$(1)/files.f $(3)
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: sim-cells sim-scan-slice sim-scan-slice-test sim-scan-top sim-scan-top-test sim-xcheck-slice \
-  sim-xcheck-slice-test sim-xcheck-top sim-xcheck-top-test sim-bist-netlist sim-bist-netlist-test \
-  sim-slice sim-top sim-all sim-clean FORCE
+.PHONY: sim-cells scan-definitions scan-definitions-slice-test scan-definitions-top-test sim-scan-slice \
+  sim-scan-slice-test sim-scan-top sim-scan-top-test sim-xcheck-slice sim-xcheck-slice-test sim-xcheck-top \
+  sim-xcheck-top-test sim-bist-netlist sim-bist-netlist-test sim-slice sim-top sim-all sim-clean FORCE
 
-sim-slice: sim-scan-slice sim-scan-slice-test sim-xcheck-slice sim-xcheck-slice-test
-sim-top: sim-scan-top sim-scan-top-test sim-xcheck-top sim-xcheck-top-test sim-bist-netlist sim-bist-netlist-test
+sim-slice: scan-definitions-slice-test sim-scan-slice sim-scan-slice-test sim-xcheck-slice sim-xcheck-slice-test
+sim-top: scan-definitions-top-test sim-scan-top sim-scan-top-test sim-xcheck-top sim-xcheck-top-test \
+  sim-bist-netlist sim-bist-netlist-test
 sim-all: sim-slice sim-top
 
 sim-cells: $(CELL_MODELS)
@@ -119,6 +128,31 @@ $(eval $(call bench,xcheck_top,xcheck_top,$(XCHECK_TOP_FILES)))
 $(eval $(call bench,xcheck_top_test,xcheck_top,$(XCHECK_TOP_TEST_FILES)))
 $(eval $(call bench,bist,bist_top,$(BIST_FILES)))
 $(eval $(call bench,bist_test,bist_top,$(BIST_TEST_FILES)))
+
+# chain definitions
+# Every chain is traced from its scan input through buffers and inverters, and the clock of
+# every element back to its port with test_mode and scan_en at 1.
+SCAN_DEFINITIONS_RUN := python3 scripts/scan_definitions.py --lib $(MODEL_LIBS) --blocks $(MACRO_MODELS) \
+  --chains $(SCAN_CHAINS)
+
+scan-definitions: $(SLICE_DEFINITIONS) $(TOP_DEFINITIONS)
+
+$(SLICE_DEFINITIONS): $(SLICE_NETLIST) $(MACRO_MODELS) scripts/scan_definitions.py scripts/sim_cells.py
+	@mkdir -p $(@D)
+	$(SCAN_DEFINITIONS_RUN) $(SLICE_NETLIST) --top bmu_slice -o $@
+
+$(TOP_DEFINITIONS): $(TOP_NETLIST) $(TOP_DEF) $(SLICE_NETLIST) $(SLICE_DEFINITIONS) scripts/scan_definitions.py \
+  scripts/sim_cells.py
+	@mkdir -p $(@D)
+	$(SCAN_DEFINITIONS_RUN) $(TOP_NETLIST) --top bmu --slice-netlist $(SLICE_NETLIST) \
+	  --slice-definitions $(SLICE_DEFINITIONS) --def $(TOP_DEF) -o $@
+
+# the tracing refuses a chain that forks and a group crossing without its lockup latch
+scan-definitions-slice-test: $(S)/scan_slice_test/final.v
+	$(call sim_run_must_fail,$(SCAN_DEFINITIONS_RUN) $< --top bmu_slice -o $(S)/scan_slice_test/definitions.txt,$(S)/scan_slice_test/definitions.log,$(DEFINITIONS_SLICE_FAULT),$@,a chain element that is bypassed)
+
+scan-definitions-top-test: $(S)/scan_top_test/final.v $(SLICE_DEFINITIONS)
+	$(call sim_run_must_fail,$(SCAN_DEFINITIONS_RUN) $< --top bmu --slice-netlist $(SLICE_NETLIST) --slice-definitions $(SLICE_DEFINITIONS) -o $(S)/scan_top_test/definitions.txt,$(S)/scan_top_test/definitions.log,$(DEFINITIONS_TOP_FAULT),$@,buffers in place of the lockup latches)
 
 # scan shift of the slice
 $(S)/scan_slice/chains.txt: $(SLICE_CHAINS) scripts/sim_scan_chains.py
