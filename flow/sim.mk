@@ -5,11 +5,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 S := build/sim
 
-# netlists and chains
+# netlists
 SLICE_NETLIST := build/bmu_slice/final.v
-SLICE_CHAINS := build/bmu_slice/scan_chains.txt
 TOP_NETLIST := build/bmu/final/bmu.v
-TOP_CHAINS := build/bmu/scan/scan_chains.txt
 TOP_DEF := build/bmu/final/bmu.def
 SCAN_CHAINS := 16
 
@@ -51,6 +49,10 @@ BIST_SEED := 1
 # failure tests
 BROKEN_CHAIN := 3
 BROKEN_ELEMENT := 40
+SWAP_SLICE_CHAIN := 5
+SWAP_SLICE_POSITIONS := 20 21
+SWAP_TOP_CHAIN := 0
+SWAP_TOP_POSITIONS := 10 11
 UNRESET_PORT := sweep_busy
 UNRESET_TOP_PORT := alloc_rsp_valid[0]
 SCAN_SLICE_TEST_FILES := $(subst $(SLICE_NETLIST),$(S)/scan_slice_test/final.v,$(SCAN_SLICE_FILES))
@@ -62,6 +64,8 @@ BIST_TEST_FILES := $(subst sim/macros/fakeram7_256x34.v,tests/sim/stuck_ram_256x
 # what each failure test must find in its log
 SCAN_SLICE_FAULT := ^FAIL  chain $(BROKEN_CHAIN): .* after [0-9]+ shifts
 SCAN_TOP_FAULT := ^FAIL  chain 0: .* after [0-9]+ shifts
+SCAN_SLICE_ORDER_FAULT := ^FAIL  element .*: position ($(subst $() ,|,$(SWAP_SLICE_POSITIONS))) of chain $(SWAP_SLICE_CHAIN) shows
+SCAN_TOP_ORDER_FAULT := ^FAIL  element .*: position ($(subst $() ,|,$(SWAP_TOP_POSITIONS))) of chain $(SWAP_TOP_CHAIN) shows
 DEFINITIONS_SLICE_FAULT := ^FAIL  chain $(BROKEN_CHAIN): .* drives 2 scan loads
 DEFINITIONS_TOP_FAULT := ^FAIL  chain [0-9]+: .* without a lockup latch
 XCHECK_SLICE_FAULT := ^FAIL  $(subst [,\[,$(UNRESET_PORT)) is x
@@ -91,11 +95,12 @@ define sim_run_must_fail
 	echo "$(4): the check fails on $(5), as it should"
 endef
 
-# a bench's file list, written anew only when it changes, and its two-state program
+# a bench's file list, written anew only when it changes, and its two-state program;
+# the fourth argument holds options for the list that are not files
 define bench
 $(S)/$(1)/files.f: $(3) FORCE
 	@mkdir -p $$(@D)
-	@printf '%s\n' $(3) > $$@.new
+	@printf '%s\n' $(4) $(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(S)/$(1)/obj/run: $(S)/$(1)/files.f $(3)
@@ -104,12 +109,14 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: sim-cells scan-definitions scan-definitions-slice-test scan-definitions-top-test sim-scan-slice \
-  sim-scan-slice-test sim-scan-top sim-scan-top-test sim-xcheck-slice sim-xcheck-slice-test sim-xcheck-top \
-  sim-xcheck-top-test sim-bist-netlist sim-bist-netlist-test sim-slice sim-top sim-all sim-clean FORCE
+  sim-scan-slice-test sim-scan-slice-order-test sim-scan-top sim-scan-top-test sim-scan-top-order-test \
+  sim-xcheck-slice sim-xcheck-slice-test sim-xcheck-top sim-xcheck-top-test sim-bist-netlist \
+  sim-bist-netlist-test sim-slice sim-top sim-all sim-clean FORCE
 
-sim-slice: scan-definitions-slice-test sim-scan-slice sim-scan-slice-test sim-xcheck-slice sim-xcheck-slice-test
-sim-top: scan-definitions-top-test sim-scan-top sim-scan-top-test sim-xcheck-top sim-xcheck-top-test \
-  sim-bist-netlist sim-bist-netlist-test
+sim-slice: scan-definitions-slice-test sim-scan-slice sim-scan-slice-test sim-scan-slice-order-test \
+  sim-xcheck-slice sim-xcheck-slice-test
+sim-top: scan-definitions-top-test sim-scan-top sim-scan-top-test sim-scan-top-order-test sim-xcheck-top \
+  sim-xcheck-top-test sim-bist-netlist sim-bist-netlist-test
 sim-all: sim-slice sim-top
 
 sim-cells: $(CELL_MODELS)
@@ -118,10 +125,10 @@ $(CELL_MODELS): scripts/sim_cells.py $(MODEL_LIBS)
 	@mkdir -p $(@D)
 	python3 scripts/sim_cells.py --lib $(MODEL_LIBS) -o $@
 
-$(eval $(call bench,scan_slice,scan_shift_slice,$(SCAN_SLICE_FILES)))
-$(eval $(call bench,scan_slice_test,scan_shift_slice,$(SCAN_SLICE_TEST_FILES)))
-$(eval $(call bench,scan_top,scan_shift_top,$(SCAN_TOP_FILES)))
-$(eval $(call bench,scan_top_test,scan_shift_top,$(SCAN_TOP_TEST_FILES)))
+$(eval $(call bench,scan_slice,scan_shift_slice,$(SCAN_SLICE_FILES),+incdir+$(S)/scan_slice/include))
+$(eval $(call bench,scan_slice_test,scan_shift_slice,$(SCAN_SLICE_TEST_FILES),+incdir+$(S)/scan_slice/include))
+$(eval $(call bench,scan_top,scan_shift_top,$(SCAN_TOP_FILES),+incdir+$(S)/scan_top/include))
+$(eval $(call bench,scan_top_test,scan_shift_top,$(SCAN_TOP_TEST_FILES),+incdir+$(S)/scan_top_test/include))
 $(eval $(call bench,xcheck_slice,xcheck_slice,$(XCHECK_SLICE_FILES)))
 $(eval $(call bench,xcheck_slice_test,xcheck_slice,$(XCHECK_SLICE_TEST_FILES)))
 $(eval $(call bench,xcheck_top,xcheck_top,$(XCHECK_TOP_FILES)))
@@ -154,37 +161,69 @@ scan-definitions-slice-test: $(S)/scan_slice_test/final.v
 scan-definitions-top-test: $(S)/scan_top_test/final.v $(SLICE_DEFINITIONS)
 	$(call sim_run_must_fail,$(SCAN_DEFINITIONS_RUN) $< --top bmu --slice-netlist $(SLICE_NETLIST) --slice-definitions $(SLICE_DEFINITIONS) -o $(S)/scan_top_test/definitions.txt,$(S)/scan_top_test/definitions.log,$(DEFINITIONS_TOP_FAULT),$@,buffers in place of the lockup latches)
 
+# a bench's chain lengths and element table from chain definitions, and its references to
+# the elements: $(call scan_inputs,folder,definitions,options,prerequisites)
+define scan_inputs
+$(S)/$(1)/chains.txt $(S)/$(1)/elements.txt $(S)/$(1)/include/scan_elements.svh &: $(2) $(4) \
+  scripts/sim_scan_chains.py scripts/scan_definitions.py
+	@mkdir -p $(S)/$(1)/include
+	python3 scripts/sim_scan_chains.py $(2) --count $(SCAN_CHAINS) --chains $(S)/$(1)/chains.txt \
+	  --elements $(S)/$(1)/elements.txt --include $(S)/$(1)/include/scan_elements.svh $(3)
+endef
+
+$(eval $(call scan_inputs,scan_slice,$(SLICE_DEFINITIONS)))
+$(eval $(call scan_inputs,scan_slice_order_test,$(S)/scan_slice_order_test/definitions.txt))
+$(eval $(call scan_inputs,scan_top,$(TOP_DEFINITIONS),--slice-definitions $(SLICE_DEFINITIONS),$(SLICE_DEFINITIONS)))
+$(eval $(call scan_inputs,scan_top_test,$(TOP_DEFINITIONS),--slice-definitions $(SLICE_DEFINITIONS) --without-latches,$(SLICE_DEFINITIONS)))
+$(eval $(call scan_inputs,scan_top_order_test,$(S)/scan_top_order_test/definitions.txt,--slice-definitions $(SLICE_DEFINITIONS),$(SLICE_DEFINITIONS)))
+
+$(S)/scan_slice/obj/run $(S)/scan_slice_test/obj/run: $(S)/scan_slice/include/scan_elements.svh
+$(S)/scan_top/obj/run: $(S)/scan_top/include/scan_elements.svh
+$(S)/scan_top_test/obj/run: $(S)/scan_top_test/include/scan_elements.svh
+
+# a run of a bench's program on the inputs of a folder: $(call scan_run,inputs,program)
+# The references stand in the order of the elements' sorted names, so that a copy of the
+# definitions in another order runs on the same program.
+scan_run = $(S)/$(2)/obj/run +chains=$(S)/$(1)/chains.txt +elements=$(S)/$(1)/elements.txt
+
 # scan shift of the slice
-$(S)/scan_slice/chains.txt: $(SLICE_CHAINS) scripts/sim_scan_chains.py
-	@mkdir -p $(@D)
-	python3 scripts/sim_scan_chains.py $< --count $(SCAN_CHAINS) -o $@
+sim-scan-slice: $(S)/scan_slice/obj/run $(S)/scan_slice/elements.txt
+	$(call sim_run,$(call scan_run,scan_slice,scan_slice),$(S)/scan_slice/run.log,scan shift: PASS,$@)
 
-sim-scan-slice: $(S)/scan_slice/obj/run $(S)/scan_slice/chains.txt
-	$(call sim_run,$< +chains=$(S)/scan_slice/chains.txt,$(S)/scan_slice/run.log,scan shift: PASS,$@)
-
-$(S)/scan_slice_test/final.v: $(SLICE_NETLIST) $(SLICE_CHAINS) scripts/sim_break_chain.py
+$(S)/scan_slice_test/final.v: $(SLICE_NETLIST) $(SLICE_DEFINITIONS) scripts/sim_break_chain.py
 	@mkdir -p $(@D)
-	python3 scripts/sim_break_chain.py $(SLICE_NETLIST) $(SLICE_CHAINS) $@ \
+	python3 scripts/sim_break_chain.py $(SLICE_NETLIST) $(SLICE_DEFINITIONS) $@ \
 	  --chain $(BROKEN_CHAIN) --element $(BROKEN_ELEMENT)
 
-sim-scan-slice-test: $(S)/scan_slice_test/obj/run $(S)/scan_slice/chains.txt
-	$(call sim_run_must_fail,$< +chains=$(S)/scan_slice/chains.txt,$(S)/scan_slice_test/run.log,$(SCAN_SLICE_FAULT),$@,a chain element that is bypassed)
+sim-scan-slice-test: $(S)/scan_slice_test/obj/run $(S)/scan_slice/elements.txt
+	$(call sim_run_must_fail,$(call scan_run,scan_slice,scan_slice_test),$(S)/scan_slice_test/run.log,$(SCAN_SLICE_FAULT),$@,a chain element that is bypassed)
+
+# the routed slice against a copy of its definitions with two neighbours swapped
+$(S)/scan_slice_order_test/definitions.txt: $(SLICE_DEFINITIONS) scripts/sim_swap_elements.py
+	@mkdir -p $(@D)
+	python3 scripts/sim_swap_elements.py $< $@ --chain $(SWAP_SLICE_CHAIN) --positions $(SWAP_SLICE_POSITIONS)
+
+sim-scan-slice-order-test: $(S)/scan_slice/obj/run $(S)/scan_slice_order_test/elements.txt
+	$(call sim_run_must_fail,$(call scan_run,scan_slice_order_test,scan_slice),$(S)/scan_slice_order_test/run.log,$(SCAN_SLICE_ORDER_FAULT),$@,two elements swapped in the chain definitions)
 
 # scan shift of the top, through its segments, the eight slices and the lockup latches
-$(S)/scan_top/chains.txt: $(TOP_CHAINS) scripts/sim_scan_chains.py
-	@mkdir -p $(@D)
-	python3 scripts/sim_scan_chains.py $< --count $(SCAN_CHAINS) -o $@
-
-sim-scan-top: $(S)/scan_top/obj/run $(S)/scan_top/chains.txt
-	$(call sim_run,$< +chains=$(S)/scan_top/chains.txt,$(S)/scan_top/run.log,scan shift: PASS,$@)
+sim-scan-top: $(S)/scan_top/obj/run $(S)/scan_top/elements.txt
+	$(call sim_run,$(call scan_run,scan_top,scan_top),$(S)/scan_top/run.log,scan shift: PASS,$@)
 
 # without the lockup latches each chain loses a bit at each of its three group crossings
 $(S)/scan_top_test/final.v: $(TOP_NETLIST) scripts/sim_drop_lockups.py
 	@mkdir -p $(@D)
 	python3 scripts/sim_drop_lockups.py $< $@
 
-sim-scan-top-test: $(S)/scan_top_test/obj/run $(S)/scan_top/chains.txt
-	$(call sim_run_must_fail,$< +chains=$(S)/scan_top/chains.txt,$(S)/scan_top_test/run.log,$(SCAN_TOP_FAULT),$@,buffers in place of the lockup latches)
+sim-scan-top-test: $(S)/scan_top_test/obj/run $(S)/scan_top_test/elements.txt
+	$(call sim_run_must_fail,$(call scan_run,scan_top_test,scan_top_test),$(S)/scan_top_test/run.log,$(SCAN_TOP_FAULT),$@,buffers in place of the lockup latches)
+
+$(S)/scan_top_order_test/definitions.txt: $(TOP_DEFINITIONS) scripts/sim_swap_elements.py
+	@mkdir -p $(@D)
+	python3 scripts/sim_swap_elements.py $< $@ --chain $(SWAP_TOP_CHAIN) --positions $(SWAP_TOP_POSITIONS)
+
+sim-scan-top-order-test: $(S)/scan_top/obj/run $(S)/scan_top_order_test/elements.txt
+	$(call sim_run_must_fail,$(call scan_run,scan_top_order_test,scan_top),$(S)/scan_top_order_test/run.log,$(SCAN_TOP_ORDER_FAULT),$@,two elements swapped in the chain definitions)
 
 # reset from X, in four states
 sim-xcheck-slice: $(S)/xcheck_slice/files.f

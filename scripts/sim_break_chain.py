@@ -2,21 +2,15 @@ import argparse
 import re
 import sys
 
+from scan_definitions import read_definitions
+
 
 def chain_elements(path, number):
-    elements = []
-    inside = False
-    with open(path) as stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "chain":
-                inside = words[1].rstrip(":") == str(number)
-                continue
-            if inside and line.startswith(" ") and not words[0].startswith("#"):
-                elements.append(words[-1])
-    return elements
+    _, chains = read_definitions(path)
+    for chain in chains:
+        if chain["number"] == number:
+            return [element["instance"] for element in chain["elements"]]
+    return []
 
 
 def netlist_name(listed):
@@ -51,13 +45,13 @@ def main():
         description="a netlist copy in which one chain element takes its scan input from the element before its "
                     "predecessor, so that the chain loses a bit")
     parser.add_argument("netlist")
-    parser.add_argument("chains")
+    parser.add_argument("definitions", help="chain definitions of the netlist")
     parser.add_argument("output")
     parser.add_argument("--chain", type=int, default=0)
     parser.add_argument("--element", type=int, default=10, help="position in the chain, from 1")
     arguments = parser.parse_args()
 
-    elements = chain_elements(arguments.chains, arguments.chain)
+    elements = chain_elements(arguments.definitions, arguments.chain)
     if not 2 <= arguments.element <= len(elements):
         sys.exit(f"chain {arguments.chain} has {len(elements)} elements, element {arguments.element} can't be bypassed")
     with open(arguments.netlist) as stream:

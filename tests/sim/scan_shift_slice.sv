@@ -4,19 +4,9 @@ module scan_shift_slice;
 
   localparam real PERIOD = 5.0;
 
-  logic        clk = 1'b0;
+  logic        clk;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
-
-  initial begin
-    #(PERIOD);
-    forever begin
-      clk = 1'b1;
-      #(PERIOD / 2);
-      clk = 1'b0;
-      #(PERIOD / 2);
-    end
-  end
 
   bmu_slice dut (
     .clk            (clk),
@@ -68,12 +58,19 @@ module scan_shift_slice;
     .bist_fail      ()
   );
 
+  `include "scan_elements.svh"
+
   scan_shift_checker #(
-    .CHAINS (16),
-    .PERIOD (PERIOD)
+    .CHAINS      (16),
+    .GROUPS      (1),
+    .PERIOD      (PERIOD),
+    .ELEMENTS    (ELEMENTS),
+    .ELEMENT_SET (ELEMENT_SET)
   ) u_checker (
+    .clocks   (clk),
     .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .scan_out (scan_out),
+    .observed (observed)
   );
 
 endmodule

@@ -4,22 +4,9 @@ module scan_shift_top;
 
   localparam real PERIOD = 5.0;
 
-  logic [3:0]  scan_clk = '0;
+  logic [3:0]  scan_clk;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
-
-  // group g's clock rises a quarter period after group g-1's
-  for (genvar group = 0; group < 4; group++) begin : g_clock
-    initial begin
-      #(PERIOD + group * PERIOD / 4);
-      forever begin
-        scan_clk[group] = 1'b1;
-        #(PERIOD / 2);
-        scan_clk[group] = 1'b0;
-        #(PERIOD / 2);
-      end
-    end
-  end
 
   bmu dut (
     .clk              (1'b0),
@@ -60,12 +47,19 @@ module scan_shift_top;
     .apb_irq          ()
   );
 
+  `include "scan_elements.svh"
+
   scan_shift_checker #(
-    .CHAINS (16),
-    .PERIOD (PERIOD)
+    .CHAINS      (16),
+    .GROUPS      (4),
+    .PERIOD      (PERIOD),
+    .ELEMENTS    (ELEMENTS),
+    .ELEMENT_SET (ELEMENT_SET)
   ) u_checker (
+    .clocks   (scan_clk),
     .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .scan_out (scan_out),
+    .observed (observed)
   );
 
 endmodule
