@@ -74,7 +74,8 @@ pictures: layout
 	cp build/bmu_slice/final.png doc/images/bmu_slice.png
 	cp build/bmu/final/small/bmu.png doc/images/bmu.png
 
-# hand-off views of both levels
+# hand-off views of both levels; the chain definitions go only after both levels' shift
+# simulations have read them
 HANDOFF := build/handoff
 
 handoff: layout
@@ -86,8 +87,8 @@ handoff: layout
 	cp constraints/bmu_slice.sdc constraints/bmu.sdc $(HANDOFF)/
 	cp build/bmu/final/bmu.gds build/bmu/final/bmu.v build/bmu/final/bmu.spef $(HANDOFF)/
 	cp build/bmu/views/bmu.lef build/bmu/views/bmu_slow.lib build/bmu/views/bmu_fast.lib $(HANDOFF)/
-	cp build/bmu_slice/scan_chains.txt $(HANDOFF)/bmu_slice_scan_chains.txt
-	cp build/bmu/scan/scan_chains.txt $(HANDOFF)/bmu_scan_chains.txt
+	$(MAKE) -f flow/sim.mk scan-definitions sim-scan-slice sim-scan-top
+	cp build/scan/bmu_slice_scan_chains.txt build/scan/bmu_scan_chains.txt $(HANDOFF)/
 
 # SRAM power of the sweep and BIST batches, checked by a probe bound into every slice
 # over the bench's bist run, which also sweeps after each reset; the test run holds the
