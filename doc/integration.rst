@@ -46,9 +46,8 @@ File                                Content
 
 Each constraint file stands alone. It sets its mode's clocks, case analysis
 and exceptions, and its port budgets have the clock arrival of the routed
-tree resolved into them. The eight constraint files, the chain files
-in the form described under Scan, and ``bist_results.txt`` are being added
-to ``make handoff`` now. Until they land, the target copies the project's two
+tree resolved into them. The eight constraint files and
+``bist_results.txt`` are being added to ``make handoff`` now. Until they land, the target copies the project's two
 constraint files, ``bmu.sdc`` and ``bmu_slice.sdc``, which take the mode from
 a variable and source a helper of the sign-off command for the budgets.
 
@@ -276,12 +275,86 @@ Chains     Top segment    Slice segment    Flip-flops  Latches  Inverting
 
 The lengths are those of the layout of R21, and they follow the layout. The
 slice has 16 chains of its own on its one clock pin, of 159 flip-flops
-(chains 0 to 7) and 158 (chains 8 to 15). Each chain file lists every
-element in shift order with its scan group. The top's file also gives the
-clock of each group, the values of ``test_mode`` and ``scan_en`` in shift
-and capture, the offsets of the scan clocks, the lockup latches, the
-inversion of each chain and the capture rule. The slice's file is being
-extended to the same form.
+(chains 0 to 7) and 158 (chains 8 to 15).
+
+Chain files
+~~~~~~~~~~~
+
+The two chain files are traced from the routed netlists, and each carries
+the SHA-256 digest of the netlist it was traced from. Every chain is followed
+from its scan input through buffers and inverters to its scan output, and
+the clock of every element is traced back to its port with ``test_mode`` and
+``scan_en`` at 1. The shift simulations of both levels take the positions and
+inversions from these files and read every listed element, by its instance in
+the netlist, after each of the last 16 shifts. ``make handoff`` copies the
+files only after both simulations pass.
+
+A file opens with comment lines (``#``) and a header of one keyword a line.
+The chains follow, each from its ``chain`` line through one line an element,
+in shift order, to its ``end chain`` line.
+
+================================  ===================================================
+Header keyword                    Content
+================================  ===================================================
+``design``                        ``bmu`` or ``bmu_slice``
+``netlist_sha256``                digest of the routed netlist, ``bmu.v`` or
+                                  ``bmu_slice.v`` of the hand-off
+``slice_definitions_sha256``      digest of the slice's chain file (top only)
+``chains``                        number of chains
+``scan_flops``                    scan flip-flops of the level, every one on a chain
+``lockup_latches``                lockup latches of the level
+``scan_enable``                   the scan enable port, its active value and the pins
+                                  it reaches through buffers
+``mode``                          ``test_mode`` and ``scan_en`` in ``shift`` and in
+                                  ``capture``
+``clock``                         a scan clock port with its group, its period, its
+                                  rising edge within the shift cycle and what it
+                                  clocks (``flops`` for the level's own flip-flops)
+``shift_rule``, ``capture_rule``  the clocking of shift and capture
+``lockup``                        a lockup latch with its chain, the slices on either
+                                  side, the clock whose low level opens it and its
+                                  place in um (top only)
+================================  ===================================================
+
+A chain line gives the scan input and output ports, the length in flip-flops,
+the number of latches and the inversion from scan input to scan output, which
+is 1 where the scan output shows the complement of the bit shifted in.
+
+=============  ==============================================================
+Element field  Content
+=============  ==============================================================
+position       position in flip-flops from the scan input, ``first-last`` for
+               a slice
+kind           ``flop``, ``latch`` or ``slice``
+clock          the port that clocks the element in shift
+edge           ``rise`` for a flip-flop or slice, ``low`` for a latch that is
+               open while its clock is low
+inversion      1 where the element's output holds the complement of the bit
+               applied at the scan input
+cell           library cell, or ``bmu_slice``
+pins           scan data input and output of the element, as ``SI>QN``
+instance       instance name in the netlist, followed on a slice line by the
+               slice's chain (``chain 3``)
+=============  ==============================================================
+
+After ``n`` shift cycles the element at position ``p`` holds the bit applied
+at the scan input in cycle ``n - p + 1``, complemented where its inversion is
+1. A lockup latch takes the position of the flip-flop before it, because it
+adds no shift cycle. A slice line stands for the slice's chain of that
+number, whose flip-flops the slice's file lists, at the positions from
+``first`` to ``last``. Instance names are those of the netlist without the
+escape character, so a name that holds dots or brackets is one instance and
+not a path. Part of chain 0 of the top reads:
+
+.. code-block:: text
+
+   chain 0 in scan_in[0] out scan_out[0] flops 1867 latches 3 inversion 1
+     1         flop  scan_clk0 rise 1 SDFHx2_ASAP7_75t_R SI>QN                    u_control.slice_rst_n_q[1]$_SDFF_PP0_
+     ...
+     596-754   slice scan_clk0 rise 0 bmu_slice          scan_in[0]>scan_out[0]   u_slice0 chain 0
+     755-913   slice scan_clk0 rise 1 bmu_slice          scan_in[0]>scan_out[0]   u_slice1 chain 0
+     913       latch scan_clk0 low  1 DLLx1_ASAP7_75t_R  D>Q                      scan_lockup_slice2_chain0
+     914-1072  slice scan_clk1 rise 0 bmu_slice          scan_in[0]>scan_out[0]   u_slice2 chain 0
 
 The project has not decided the chip-level scan plan, such as whether the
 chains of the two instances are joined or each instance has tester channels
