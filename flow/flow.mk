@@ -360,3 +360,17 @@ slice-clean:
 $(B)/final.png: $(B)/final.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.3 \
 	  $(call OPENROAD_RUN,scripts/layout_image.tcl,$(LOGS)/picture.log) > /dev/null
+
+# hand-off constraints of the routed slice, one file for each mode
+HANDOFF_LEVEL := $(DESIGN)
+HANDOFF_LOAD := load.tcl
+HANDOFF_DB := $(B)/final.odb
+HANDOFF_DEF := $(B)/final.def
+HANDOFF_SPEF := $(B)/final.spef
+HANDOFF_DIR := $(B)/handoff
+HANDOFF_CORNERS := $(CORNERS)
+HANDOFF_MODES := $(SDC_MODES)
+include flow/handoff.mk
+
+.PHONY: slice-handoff-sdc
+slice-handoff-sdc: $(HANDOFF_SDCS)

@@ -302,3 +302,17 @@ $(FINAL_DIR)/vt_share.txt: $(FINAL_DIR)/bmu.def scripts/vt_share.py
 	python3 scripts/vt_share.py --limit 32 $< > $@.new
 	mv $@.new $@
 	cat $@
+
+# hand-off constraints of the routed top, one file for each mode, timed with the slices' views
+HANDOFF_LEVEL := bmu
+HANDOFF_LOAD := top_load.tcl
+HANDOFF_DB := $(FINAL_DIR)/bmu.odb
+HANDOFF_DEF := $(FINAL_DIR)/bmu.def
+HANDOFF_SPEF := $(FINAL_DIR)/bmu.spef
+HANDOFF_DIR := $(TOP_BUILD)/handoff
+HANDOFF_CORNERS := $(TIMING_CORNERS)
+HANDOFF_MODES := func bist shift capture
+include flow/handoff.mk
+
+.PHONY: top-handoff-sdc
+top-handoff-sdc: $(HANDOFF_SDCS)
