@@ -88,11 +88,15 @@ handoff: layout
 	cp build/bmu_slice/scan_chains.txt $(HANDOFF)/bmu_slice_scan_chains.txt
 	cp build/bmu/scan/scan_chains.txt $(HANDOFF)/bmu_scan_chains.txt
 
-# hand-off constraints of both levels in every mode
-.PHONY: handoff-sdc
+# hand-off constraints of both levels in every mode, read back against the project's own
+.PHONY: handoff-sdc handoff-sdc-check
 handoff-sdc:
 	$(MAKE) -f flow/flow.mk slice-handoff-sdc
 	$(MAKE) -f flow/top.mk top-handoff-sdc
+
+handoff-sdc-check:
+	$(MAKE) -f flow/flow.mk slice-handoff-sdc-check
+	$(MAKE) -f flow/top.mk top-handoff-sdc-check
 
 # SRAM power of the sweep and BIST batches, checked by a probe bound into every slice
 # over the bench's bist run, which also sweeps after each reset; the test run holds the

@@ -372,5 +372,8 @@ HANDOFF_CORNERS := $(CORNERS)
 HANDOFF_MODES := $(SDC_MODES)
 include flow/handoff.mk
 
-.PHONY: slice-handoff-sdc
+.PHONY: slice-handoff-sdc slice-handoff-sdc-check
 slice-handoff-sdc: $(HANDOFF_SDCS)
+
+slice-handoff-sdc-check: $(HANDOFF_RESULTS)
+	$(handoff_compare)

@@ -314,5 +314,8 @@ HANDOFF_CORNERS := $(TIMING_CORNERS)
 HANDOFF_MODES := func bist shift capture
 include flow/handoff.mk
 
-.PHONY: top-handoff-sdc
+.PHONY: top-handoff-sdc top-handoff-sdc-check
 top-handoff-sdc: $(HANDOFF_SDCS)
+
+top-handoff-sdc-check: $(HANDOFF_RESULTS)
+	$(handoff_compare)
