@@ -89,7 +89,7 @@ handoff: layout
 	cp build/bmu/scan/scan_chains.txt $(HANDOFF)/bmu_scan_chains.txt
 
 # hand-off constraints of both levels in every mode, read back against the project's own
-.PHONY: handoff-sdc handoff-sdc-check
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-test
 handoff-sdc:
 	$(MAKE) -f flow/flow.mk slice-handoff-sdc
 	$(MAKE) -f flow/top.mk top-handoff-sdc
@@ -97,6 +97,10 @@ handoff-sdc:
 handoff-sdc-check:
 	$(MAKE) -f flow/flow.mk slice-handoff-sdc-check
 	$(MAKE) -f flow/top.mk top-handoff-sdc-check
+
+# the read-back check must fail on the slice's functional file with a port renamed or a budget raised
+handoff-sdc-check-test:
+	$(MAKE) -f flow/flow.mk slice-handoff-sdc-test
 
 # SRAM power of the sweep and BIST batches, checked by a probe bound into every slice
 # over the bench's bist run, which also sweeps after each reset; the test run holds the

@@ -372,8 +372,12 @@ HANDOFF_CORNERS := $(CORNERS)
 HANDOFF_MODES := $(SDC_MODES)
 include flow/handoff.mk
 
-.PHONY: slice-handoff-sdc slice-handoff-sdc-check
+.PHONY: slice-handoff-sdc slice-handoff-sdc-check slice-handoff-sdc-test
 slice-handoff-sdc: $(HANDOFF_SDCS)
 
 slice-handoff-sdc-check: $(HANDOFF_RESULTS)
 	$(handoff_compare)
+
+slice-handoff-sdc-test: PNR_THREADS := $(HANDOFF_THREADS)
+slice-handoff-sdc-test: $(HANDOFF_TEST_SDC) $(HANDOFF_TEST_PROJECT) tests/alter_sdc.py
+	$(handoff_failure_test)

@@ -48,3 +48,26 @@ define handoff_compare
 	  $(foreach mode,$(HANDOFF_MODES),--run $(HANDOFF_LEVEL) $(mode) \
 	    $(HANDOFF_CHECK)/$(HANDOFF_LEVEL)_$(mode)_project.txt $(HANDOFF_CHECK)/$(HANDOFF_LEVEL)_$(mode)_handoff.txt)
 endef
+
+# The check must fail on a copy of the functional file with one port renamed, and on one with
+# one output budget raised by 10 ps.
+HANDOFF_TEST := $(HANDOFF_DIR)/test
+HANDOFF_TEST_SDC := $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_func.sdc
+HANDOFF_TEST_PROJECT := $(HANDOFF_CHECK)/$(HANDOFF_LEVEL)_func_project.txt
+
+define handoff_failure_test
+	@mkdir -p $(HANDOFF_TEST)
+	python3 tests/alter_sdc.py rename-port $(HANDOFF_TEST_SDC) $(HANDOFF_TEST)/renamed.sdc
+	python3 tests/alter_sdc.py raise-budget $(HANDOFF_TEST_SDC) $(HANDOFF_TEST)/raised.sdc
+	@for case in renamed raised; do \
+	  SIGNOFF_MODE=func CHECK_CONSTRAINTS=handoff CHECK_SDC=$(HANDOFF_TEST)/$$case.sdc \
+	  CHECK_RESULT=$(HANDOFF_TEST)/$$case.txt $(HANDOFF_SESSION) \
+	    $(call PNR_RUN,scripts/handoff_sdc_slack.tcl,$(HANDOFF_TEST)/$$case.log) > /dev/null || exit 1; \
+	  if python3 scripts/handoff_sdc_compare.py --tolerance $(HANDOFF_TOLERANCE_PS) \
+	    --run $(HANDOFF_LEVEL) func $(HANDOFF_TEST_PROJECT) $(HANDOFF_TEST)/$$case.txt > $(HANDOFF_TEST)/$$case.out; then \
+	    cat $(HANDOFF_TEST)/$$case.out; echo "the read-back check passed the $$case file"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(HANDOFF_TEST)/$$case.out; \
+	done
+	@echo "the read-back check fails on a renamed port and on a raised budget, as it should"
+endef

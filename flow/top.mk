@@ -314,8 +314,12 @@ HANDOFF_CORNERS := $(TIMING_CORNERS)
 HANDOFF_MODES := func bist shift capture
 include flow/handoff.mk
 
-.PHONY: top-handoff-sdc top-handoff-sdc-check
+.PHONY: top-handoff-sdc top-handoff-sdc-check top-handoff-sdc-test
 top-handoff-sdc: $(HANDOFF_SDCS)
 
 top-handoff-sdc-check: $(HANDOFF_RESULTS)
 	$(handoff_compare)
+
+top-handoff-sdc-test: PNR_THREADS := $(HANDOFF_THREADS)
+top-handoff-sdc-test: $(HANDOFF_TEST_SDC) $(HANDOFF_TEST_PROJECT) tests/alter_sdc.py
+	$(handoff_failure_test)
