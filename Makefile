@@ -75,14 +75,16 @@ pictures: layout
 
 # hand-off views of both levels
 HANDOFF := build/handoff
+HANDOFF_SDCS := $(foreach mode,func bist shift capture,build/bmu_slice/handoff/bmu_slice_$(mode).sdc build/bmu/handoff/bmu_$(mode).sdc)
 
 handoff: layout
+	$(MAKE) handoff-sdc-check
 	mkdir -p $(HANDOFF)
 	cp build/bmu_slice/final.gds $(HANDOFF)/bmu_slice.gds
 	cp build/bmu_slice/final.v $(HANDOFF)/bmu_slice.v
 	cp build/bmu_slice/final.spef $(HANDOFF)/bmu_slice.spef
 	cp build/bmu_slice/views/bmu_slice.lef build/bmu_slice/views/bmu_slice_slow.lib build/bmu_slice/views/bmu_slice_fast.lib build/bmu_slice/views/bmu_slice_typical.lib $(HANDOFF)/
-	cp constraints/bmu_slice.sdc constraints/bmu.sdc $(HANDOFF)/
+	cp $(HANDOFF_SDCS) $(HANDOFF)/
 	cp build/bmu/final/bmu.gds build/bmu/final/bmu.v build/bmu/final/bmu.spef $(HANDOFF)/
 	cp build/bmu/views/bmu.lef build/bmu/views/bmu_slow.lib build/bmu/views/bmu_fast.lib $(HANDOFF)/
 	cp build/bmu_slice/scan_chains.txt $(HANDOFF)/bmu_slice_scan_chains.txt

@@ -670,6 +670,19 @@ Budgets
      - 16,300 a slice and 39,300 at the top as synthesized
      - the top's estimate of 17,000 left out the link buffers (about 7,700 registers), whose depths follow from the link slack and the response order
 
+Port delays count from the clock's arrival at the register nearest the mean
+arrival of the clock's registers on the routed tree. The hand-off constraints
+hold one file for each level and mode, written from the constraints as the
+timer holds them on the routed layout. They name that register as the
+reference pin of every port delay, and give its arrival at each corner in the
+header. A fixed number in its place would hold at one corner only, would lose
+the reconvergence credit of output paths, and would be kept on the paths under
+``set_max_delay -ignore_clock_latency``, where the timer drops the reference
+pin's arrival. Each file is read back on the routed layout beside the
+project's constraints, and the two must agree within 0.1 ps in worst slack,
+TNS and each port's worst slack, setup at the slow corner and hold at the fast
+one.
+
 Power
 -----
 
