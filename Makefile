@@ -77,20 +77,36 @@ pictures: layout
 # hand-off views of both levels, and the BIST results on their netlists; the chain
 # definitions go only after both levels' shift simulations have read them
 HANDOFF := build/handoff
+HANDOFF_SDCS := $(foreach mode,func bist shift capture,build/bmu_slice/handoff/bmu_slice_$(mode).sdc build/bmu/handoff/bmu_$(mode).sdc)
 
 handoff: layout
+	$(MAKE) handoff-sdc-check
 	mkdir -p $(HANDOFF)
 	cp build/bmu_slice/final.gds $(HANDOFF)/bmu_slice.gds
 	cp build/bmu_slice/final.v $(HANDOFF)/bmu_slice.v
 	cp build/bmu_slice/final.spef $(HANDOFF)/bmu_slice.spef
 	cp build/bmu_slice/views/bmu_slice.lef build/bmu_slice/views/bmu_slice_slow.lib build/bmu_slice/views/bmu_slice_fast.lib build/bmu_slice/views/bmu_slice_typical.lib $(HANDOFF)/
-	cp constraints/bmu_slice.sdc constraints/bmu.sdc $(HANDOFF)/
+	cp $(HANDOFF_SDCS) $(HANDOFF)/
 	cp build/bmu/final/bmu.gds build/bmu/final/bmu.v build/bmu/final/bmu.spef $(HANDOFF)/
 	cp build/bmu/views/bmu.lef build/bmu/views/bmu_slow.lib build/bmu/views/bmu_fast.lib $(HANDOFF)/
 	$(MAKE) -f flow/sim.mk scan-definitions sim-scan-slice sim-scan-top
 	cp build/scan/bmu_slice_scan_chains.txt build/scan/bmu_scan_chains.txt $(HANDOFF)/
 	$(MAKE) -f flow/sim.mk sim-bist-results
 	cp build/sim/bist_results.txt $(HANDOFF)/bist_results.txt
+
+# hand-off constraints of both levels in every mode, read back against the project's own
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-test
+handoff-sdc:
+	$(MAKE) -f flow/flow.mk slice-handoff-sdc
+	$(MAKE) -f flow/top.mk top-handoff-sdc
+
+handoff-sdc-check:
+	$(MAKE) -f flow/flow.mk slice-handoff-sdc-check
+	$(MAKE) -f flow/top.mk top-handoff-sdc-check
+
+# the read-back check must fail on the slice's functional file with a port renamed or a budget raised
+handoff-sdc-check-test:
+	$(MAKE) -f flow/flow.mk slice-handoff-sdc-test
 
 # SRAM power of the sweep and BIST batches, checked by a probe bound into every slice
 # over the bench's bist run, which also sweeps after each reset; the test run holds the
