@@ -65,6 +65,7 @@ own-checks: layout
 	$(MAKE) -f flow/analysis.mk sram-activity ir-shift-slice ir-bist-slice ir-shift-top ir-bist-top ir-limit-test flat-timing \
 	  shift-skew shift-skew-test cell-counts
 	$(MAKE) batch-power batch-power-test
+	$(MAKE) handoff-sdc-check handoff-sdc-check-test
 
 # pictures of both routed levels for the documents
 .PHONY: pictures

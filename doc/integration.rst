@@ -44,12 +44,18 @@ File                                Content
                                     Memory BIST)
 ==================================  ========================================================
 
-Each constraint file stands alone. It sets its mode's clocks, case analysis
-and exceptions, and its port budgets have the clock arrival of the routed
-tree resolved into them. The eight constraint files and
-``bist_results.txt`` are being added to ``make handoff`` now. Until they land, the target copies the project's two
-constraint files, ``bmu.sdc`` and ``bmu_slice.sdc``, which take the mode from
-a variable and source a helper of the sign-off command for the budgets.
+Each constraint file stands alone. It sets its mode's clocks, uncertainty,
+derates, case analysis, exceptions, driving cells, loads and limits as
+literals, written from the constraints as the timer holds them on the routed
+layout. Port delays count from the clock's arrival at one register of the
+routed tree, the one nearest the mean arrival of the clock's registers. The
+file names that register's clock pin as the reference pin of every port delay
+and gives its arrival at each corner in its header, so the chip's timer takes
+the arrival from the block's own tree at whatever corner it runs. ``make
+handoff`` reads each file back on the routed layout beside the project's
+constraints, and stops unless both give the same worst slack, TNS and worst
+slack at every port within 0.1 ps (*Specification of PAHRUMP-BMU*, section
+Budgets).
 
 =========  =======  ======  ===========  ===========
 Corner     Process  Supply  Temperature  Views
