@@ -143,7 +143,8 @@ Supply bumps
 ------------
 
 VDD and VSS bumps stand at 50 um pitch over the whole L, each a 16 um pad on
-three M9 straps of 1.6 um, 5.6 um apart. VDD and VSS columns alternate every
+three M9 straps of 3.2 um, 5.6 um apart. Below them, M8 straps of 1.6 um
+run east and west at 5.4 um pitch for each net. VDD and VSS columns alternate every
 25 um, and the rows of the two nets are staggered by 25 um. A bump is placed
 wherever its pad lies wholly within the L.
 

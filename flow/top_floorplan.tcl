@@ -202,19 +202,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M1 to M6 feed the cells of T and the channels as in the slice. M7 runs over
 # everything and lands on the slices' M6 straps, M8 and M9 carry the bumps' current.
+# The sign-off drop analysis feeds each slice's whole power in at its straps, so the
+# slices' drop is set by the M8 and M9 sheets above them. M8 straps stand at twice the
+# density of M7's, at M8's widest of 2 um less margin, and each M9 strap is 3.2 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.672 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.4
 
 # M9 comes in threes under each bump column: VDD and VSS columns alternate every
 # half bump pitch, and three straps share one 16 um pad
 set bump_pitch $::env(BUMP_PITCH)
 set half_pitch [expr {$bump_pitch / 2.0}]
-set strap_width 1.6
+set strap_width 3.2
 foreach shift {-5.6 0.0 5.6} {
   add_pdn_stripe -grid core -layer M9 -width $strap_width \
     -spacing [expr {$half_pitch - $strap_width}] -pitch $bump_pitch \
