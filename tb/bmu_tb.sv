@@ -119,6 +119,7 @@ module bmu_tb;
     int bad_percent = 0;
     bit close_plan = 0;
     int workload_queues = 0;
+    bit workload_in_order = 0;
     int workload_copies = 0;
     int workload_close_percent = 0;
     bit workload_close_all = 0;
@@ -171,6 +172,9 @@ module bmu_tb;
   logic [63:0] tag_busy[PORTS];
   bench_response_t responses[int];
   int next_id;
+
+  // workload queues opened in order, by home
+  int workload_next[HOMES];
 
   // random traffic
   logic [11:0] queue_pool[$];
@@ -531,6 +535,7 @@ module bmu_tb;
     next_edge = edge_count + 1;
     for (int port = 0; port < port_count; port++) begin
       if (!drive_request[port].valid) begin
+        home = -1;
         request.valid = 0;
         request.id = 0;
         request.keep = 0;
@@ -540,7 +545,9 @@ module bmu_tb;
         end else if (settings.ingress_mode == INGRESS_WORKLOAD) begin
           home = (port + int'(next_edge % HOMES)) % HOMES;
           request.valid = settings.home_mask[home];
-          request.queue = make_queue(home, rand_below(settings.workload_queues));
+          request.queue = make_queue(home, settings.workload_in_order
+                                           ? workload_next[home] % settings.workload_queues
+                                           : rand_below(settings.workload_queues));
           request.copies = 5'(settings.workload_copies);
           request.close = settings.workload_close_all || chance(settings.workload_close_percent);
         end else if (settings.ingress_mode == INGRESS_RANDOM && queue_pool.size() > 0 &&
@@ -571,6 +578,8 @@ module bmu_tb;
             drive_request[port] = request;
             if (directed[port].size() > 0 && request.id == directed[port][0].id) begin
               void'(directed[port].pop_front());
+            end else if (home >= 0) begin
+              workload_next[home]++;
             end
           end
         end
@@ -819,6 +828,13 @@ module bmu_tb;
       repeat (copies) release_queue[port].push_back(item);
     endfunction
 
+    function bit workload_queues_opened();
+      for (int home = 0; home < home_count; home++) begin
+        if (workload_next[home] < settings.workload_queues) return 0;
+      end
+      return 1;
+    endfunction
+
     function bit requests_idle();
       for (int port = 0; port < port_count; port++) begin
         if (drive_request[port].valid || directed[port].size() > 0) return 0;
@@ -1021,10 +1037,16 @@ module bmu_tb;
       end
     endfunction
 
+    // each port takes the homes in turn, so that the closes spread over the slices
     task close_open_queues();
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        if (model.queue_is_open(12'(queue))) begin
-          void'(send(queue % PORTS, 12'(queue), 1, 1, 0));
+      logic [11:0] queue;
+
+      for (int local_queue = 0; local_queue < QUEUES / HOMES; local_queue++) begin
+        for (int home = 0; home < home_count; home++) begin
+          queue = make_queue(home, local_queue);
+          if (model.queue_is_open(queue)) begin
+            void'(send((home + local_queue) % PORTS, queue, 1, 1, 0));
+          end
         end
       end
     endtask
@@ -1118,6 +1140,41 @@ module bmu_tb;
       $finish;
     endtask
 
+    // Releases spread over homes and banks are taken at eight a cycle. Requests may wait
+    // for the stash, so only releases are held to it.
+    task steady_window(input int cycles, output realtime start_ns, output realtime end_ns);
+      settings.window_cycles = 0;
+      settings.window_requests = 0;
+      settings.window_releases = 0;
+      settings.window_release_gaps = 0;
+      settings.window_release_stalls = 0;
+      settings.window_request_stalls = 0;
+      settings.window_latency = 0;
+      for (int latency = 0; latency < 16; latency++) begin
+        latency_count[latency] = 0;
+      end
+      settings.window_on = 1;
+      start_ns = $realtime;
+      tick(cycles);
+      settings.window_on = 0;
+      end_ns = $realtime;
+
+      $display("window of %0d cycles: %0d requests, %0d releases", settings.window_cycles,
+               settings.window_requests, settings.window_releases);
+      for (int latency = 0; latency < 16; latency++) begin
+        if (latency_count[latency] != 0) begin
+          $display("latency %0d cycles: %0d responses", latency, latency_count[latency]);
+        end
+      end
+      $display("window stalls: %0d requests and %0d releases held by ready, %0d release gaps",
+               settings.window_request_stalls, settings.window_release_stalls,
+               settings.window_release_gaps);
+      if (settings.window_release_stalls != 0) begin
+        bench_fail($sformatf("%0d releases held by ready in the steady window",
+                             settings.window_release_stalls));
+      end
+    endtask
+
     // runs
     task run_workload();
       bench_response_t response;
@@ -1126,6 +1183,7 @@ module bmu_tb;
       realtime window_start_ns;
       realtime window_end_ns;
       int ids[PORTS];
+      int waited;
 
       check_pages("after the sweep");
 
@@ -1141,52 +1199,35 @@ module bmu_tb;
         end
       end
       tick(20);
+
+      // every queue of every home opens a page once, then queues are drawn at random
       settings.home_mask = 8'hFF;
-      settings.workload_queues = 24;
+      settings.workload_queues = 512;
       settings.workload_copies = 2;
       settings.workload_close_percent = 2;
+      settings.workload_in_order = 1;
       settings.ingress_mode = INGRESS_WORKLOAD;
+      waited = 0;
+      while (!workload_queues_opened()) begin
+        tick();
+        waited++;
+        if (waited > 4000) bench_fail("the workload's queues were not all opened");
+      end
+      $display("every queue opened in %0d cycles", waited);
+      settings.workload_in_order = 0;
       tick(300);
 
       settings.workload_copies = 1;
       settings.egress_mode = EGRESS_WORKLOAD;
       tick(100);
 
-      settings.window_cycles = 0;
-      settings.window_requests = 0;
-      settings.window_releases = 0;
-      settings.window_release_gaps = 0;
-      settings.window_release_stalls = 0;
-      settings.window_request_stalls = 0;
-      settings.window_latency = 0;
-      settings.window_on = 1;
-      window_start_ns = $realtime;
-      tick(1000);
-      settings.window_on = 0;
-      window_end_ns = $realtime;
+      steady_window(1000, window_start_ns, window_end_ns);
 
       // the power check measures the steady window, where every port is busy
       $display("FIGURE window_start_ns %.1f", window_start_ns);
       $display("FIGURE window_end_ns %.1f", window_end_ns);
       alloc_rate = real'(settings.window_requests) / real'(settings.window_cycles) * 0.8;
       release_rate = real'(settings.window_releases) / real'(settings.window_cycles) * 0.8;
-      $display("window of %0d cycles: %0d requests, %0d releases", settings.window_cycles,
-               settings.window_requests, settings.window_releases);
-      for (int latency = 0; latency < 16; latency++) begin
-        if (latency_count[latency] != 0) begin
-          $display("latency %0d cycles: %0d responses", latency, latency_count[latency]);
-        end
-      end
-      $display("window stalls: %0d requests and %0d releases held by ready, %0d release gaps",
-               settings.window_request_stalls, settings.window_release_stalls,
-               settings.window_release_gaps);
-
-      // Releases spread over homes and banks are taken at eight a cycle. Requests may wait
-      // for the stash, so only releases are held to it.
-      if (settings.window_release_stalls != 0) begin
-        bench_fail($sformatf("%0d releases held by ready in the steady window",
-                             settings.window_release_stalls));
-      end
 
       settings.ingress_mode = INGRESS_IDLE;
       wait_requests_done();
@@ -1240,6 +1281,8 @@ module bmu_tb;
 
     task run_contention();
       bench_response_t response;
+      realtime start_ns;
+      realtime end_ns;
       longint accepted_before;
       longint accepted;
       int ids[$];
@@ -1287,6 +1330,20 @@ module bmu_tb;
       settings.close_percent = 6;
       random_traffic(100, 100);
       tick(400);
+      stop_traffic();
+
+      // Hot queues, 24 a home and all in the first table SRAM: pages fill and close within
+      // the window, so close updates meet releases in the page-state banks, and requests to
+      // one queue follow each other through the table's bypass.
+      settings.workload_queues = 24;
+      settings.workload_copies = 2;
+      settings.workload_close_percent = 2;
+      settings.ingress_mode = INGRESS_WORKLOAD;
+      tick(300);
+      settings.workload_copies = 1;
+      settings.egress_mode = EGRESS_WORKLOAD;
+      tick(100);
+      steady_window(1000, start_ns, end_ns);
       drain_and_check("after contention");
     endtask
 
@@ -2442,6 +2499,9 @@ module bmu_tb;
     end
     for (int latency = 0; latency < 16; latency++) begin
       latency_count[latency] = 0;
+    end
+    for (int home = 0; home < HOMES; home++) begin
+      workload_next[home] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
