@@ -6,7 +6,7 @@ include tools/tools.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci function bench bench-sim model early early-slice early-top signoff \
+.PHONY: ci function bench bench-sim bench-batch-test model early early-slice early-top signoff \
   slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views top-synth top-place
 
 # checks of every landing
@@ -16,8 +16,9 @@ ci: function slice-place slice-check-test slice-equiv slice-equiv-test early
 function:
 	$(SIGNOFF) run signoff/bmu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
 
-# bench runs of our own, in Verilator and in the event-driven simulator
-bench bench-sim:
+# bench runs of our own, in Verilator and in the event-driven simulator, and the failure
+# test of the bench's SRAM batch check
+bench bench-sim bench-batch-test:
 	$(MAKE) -f tb/tb.mk $@ SIM="$(SIM)"
 
 # protocol models, outside CI
@@ -94,7 +95,7 @@ handoff: layout
 BATCH_DIR := build/batch_power
 BATCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bmu.json"))["files"]))') \
   sim/macros/fakeram7_256x34.v sim/macros/fakeram_256x64.v sim/macros/fakeregfile_128x64.v sim/cells/asap7_cells.v \
-  tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_tb.sv tests/checks/sram_batch_power.sv
+  tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_sram_batch.sv tb/bmu_tb.sv tests/checks/sram_batch_power.sv
 
 .PHONY: batch-power batch-power-test
 batch-power: $(BATCH_DIR)/12/bench

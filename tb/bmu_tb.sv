@@ -21,6 +21,12 @@ module bmu_tb;
   localparam int BIST_MIN_CYCLES = 9000;
   localparam int RESPONSE_LIMIT = 4000;
 
+  // The SRAM batch check starts once traffic can no longer reach an SRAM: this many edges
+  // after rst_n falls, when every slice is in reset, and after the last answer of a drain
+  // before BIST, when close updates in flight have landed.
+  localparam int BATCH_RESET_EDGES = 12;
+  localparam int BATCH_BIST_EDGES = 64;
+
   // ready is sampled low from this edge after rst_n falls, and leases end one edge later
   localparam int READY_FALL_EDGE = 3;
 
@@ -149,6 +155,7 @@ module bmu_tb;
     bit core_busy_seen = 0;
     int apb_resets_done = 0;
     int lease_queue = 400;
+    longint bist_batches_from = 0;
   endclass
 
   bench_settings settings = new();
@@ -188,6 +195,11 @@ module bmu_tb;
 
   // figures
   int latency_count[16];
+
+  // sram batches
+  longint batch_cycles = 0;
+  int batch_peak_mw = 0;
+  bit batch_names_checked = 0;
 
   // apb master
   bit apb_go = 0;
@@ -357,6 +369,7 @@ module bmu_tb;
           settings.ports_shut = 0;
           settings.responses_shut = 0;
           settings.reset_seen = 0;
+          settings.bist_batches_from = 0;
         end
       end else if (edge_count > settings.reopen_latest) begin
         bench_fail("ports still closed long after the reset ended");
@@ -513,6 +526,58 @@ module bmu_tb;
     drive_ingress();
     drive_egress();
   end
+
+  // In a sweep or a BIST run a slice may enable only SRAMs of one batch in each cycle.
+  always @(negedge clk) begin
+    check_sram_batches();
+  end
+
+  function automatic void check_sram_batches();
+    logic [13:0] enabled;
+    int power_mw;
+    bit fits;
+    bit active;
+
+    active = (settings.reset_seen && settings.reset_edges >= BATCH_RESET_EDGES) ||
+             (settings.bist_batches_from != 0 && edge_count >= settings.bist_batches_from);
+    if (active && !batch_names_checked) begin
+      batch_names_checked = 1;
+      if (bmu_sram_batch_pkg::unnamed != 0) begin
+        bench_fail($sformatf("%0d SRAM models are in no slice or have no number",
+                             bmu_sram_batch_pkg::unnamed));
+      end
+      for (int slice = 0; slice < home_count; slice++) begin
+        for (int sram = 0; sram < 14; sram++) begin
+          if (!bmu_sram_batch_pkg::present[slice * 14 + sram]) begin
+            bench_fail($sformatf("slice %0d SRAM %0d has no batch probe", slice, sram));
+          end
+        end
+      end
+    end
+    for (int slice = 0; slice < home_count; slice++) begin
+      enabled = '0;
+      power_mw = 0;
+      for (int sram = 0; sram < 14; sram++) begin
+        if (bmu_sram_batch_pkg::enabled[slice * 14 + sram]) begin
+          enabled[sram] = 1'b1;
+          power_mw += bmu_sram_batch_pkg::POWER_MW[sram];
+        end
+        bmu_sram_batch_pkg::enabled[slice * 14 + sram] = 0;
+      end
+      if (active) begin
+        fits = 0;
+        for (int batch = 0; batch < 5; batch++) begin
+          if ((enabled & ~bmu_sram_batch_pkg::BATCHES[batch]) == '0) fits = 1;
+        end
+        if (!fits) begin
+          bench_fail($sformatf("slice %0d enables SRAMs %014b in one cycle, %0d mW, outside every batch",
+                               slice, enabled, power_mw));
+        end
+        if (power_mw > batch_peak_mw) batch_peak_mw = power_mw;
+      end
+    end
+    if (active) batch_cycles++;
+  endfunction
 
   function automatic logic [11:0] pick_queue();
     logic [11:0] queue;
@@ -1136,6 +1201,9 @@ module bmu_tb;
         bench_fail($sformatf("%0d core resets reached the design, the run made %0d", reset_falls,
                              settings.resets_done + 1));
       end
+      $display("SRAM batches: %0d cycles of sweeps and BIST, peak %0d mW in a slice", batch_cycles,
+               batch_peak_mw);
+      if (batch_cycles < 1024) bench_fail("the SRAM batch check saw no whole sweep");
       $display("BENCH PASS");
       $finish;
     endtask
@@ -2073,6 +2141,7 @@ module bmu_tb;
         if (waited > 200) bench_fail("requests unanswered after the BIST start");
       end
       end_leases();
+      settings.bist_batches_from = edge_count + BATCH_BIST_EDGES;
       settings.ingress_mode = INGRESS_IDLE;
       settings.egress_mode = EGRESS_IDLE;
       tick(300);
@@ -2110,6 +2179,7 @@ module bmu_tb;
       // a second run with no core reset since the first
       start_bist("the second BIST start");
       end_leases();
+      settings.bist_batches_from = edge_count + BATCH_BIST_EDGES;
       wait_bist_end();
       expect_reg(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after the second run");
       check_irq(9'h100, "end of the second BIST run");
@@ -2226,13 +2296,10 @@ module bmu_tb;
       tick(300);
 
       // a core reset ends a BIST run and its result
-      apb_write_reg(REG_BIST_CTRL, 32'h1);
-      tick(2);
-      settings.ports_shut = 1;
-      settings.reopen_earliest = edge_count + BIST_MIN_CYCLES;
-      settings.reopen_latest = edge_count + 20000;
+      start_bist("the BIST start before a core reset");
       while (!model.quiet()) tick();
       end_leases();
+      settings.bist_batches_from = edge_count + BATCH_BIST_EDGES;
       tick(400);
       core_reset(6);
       tick(20);

@@ -8,7 +8,7 @@ BENCH_RTL ?= $(shell python3 -c 'import glob, json; \
   files = json.load(open("designs/bmu.json"))["files"]; \
   print(" ".join(path for pattern in files for path in sorted(glob.glob(pattern))))')
 BENCH_MODELS = $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v
-BENCH_TB = tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_tb.sv
+BENCH_TB = tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_sram_batch.sv tb/bmu_tb.sv
 BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 
 # a run is a test name and an optional seed after a dash
@@ -66,3 +66,23 @@ $(BENCH_DIR)/sim/%.log: $(BENCH_DIR)/sim/bench.f
 
 bench-sim: $(BENCH_RUNS:%=$(BENCH_DIR)/sim/%.log)
 	@$(call bench_verdict,$(BENCH_DIR)/sim)
+
+# The batch check must fail on a page-state SRAM wrapper that takes every BIST batch.
+BATCH_TEST_DIR = $(BENCH_DIR)/batch_test
+BATCH_TEST_RAM = $(BATCH_TEST_DIR)/bmu_sram_256x34.sv
+
+.PHONY: bench-batch-test
+
+$(BATCH_TEST_RAM): rtl/bmu_sram_256x34.sv
+	@mkdir -p $(@D)
+	sed 's/bist_sel ? bist_ce : ce/bist_sel ? 1'"'"'b1 : ce/' $< > $@
+	@! cmp -s $< $@ || { echo "the enable was not planted in $@"; rm -f $@; exit 1; }
+
+$(BATCH_TEST_DIR)/bmu_tb: $(BATCH_TEST_RAM) $(BENCH_FILES) tb/tb.mk
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) -Mdir $(BATCH_TEST_DIR)/obj -o ../bmu_tb -j $(BENCH_JOBS) \
+	  $(subst rtl/bmu_sram_256x34.sv,$(BATCH_TEST_RAM),$(BENCH_FILES)) > $(BATCH_TEST_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(BATCH_TEST_DIR)/build.log; exit 1; }
+
+bench-batch-test: $(BATCH_TEST_DIR)/bmu_tb
+	! $< +test=bist +period_ns=1.25 > $(BATCH_TEST_DIR)/bist.log 2>&1
+	grep -m1 'outside every batch' $(BATCH_TEST_DIR)/bist.log
