@@ -6,7 +6,7 @@ include tools/tools.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci function bench bench-sim bench-batch-test model early early-slice early-top signoff \
+.PHONY: ci function bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test model early early-slice early-top signoff \
   slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views top-synth top-place
 
 # checks of every landing
@@ -16,9 +16,9 @@ ci: function slice-place slice-check-test slice-equiv slice-equiv-test early
 function:
 	$(SIGNOFF) run signoff/bmu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
 
-# bench runs of our own, in Verilator and in the event-driven simulator, and the failure
-# test of the bench's SRAM batch check
-bench bench-sim bench-batch-test:
+# bench runs of our own, in Verilator and in the event-driven simulator, the test-mode
+# bench, and the failure tests of the SRAM batch check and the test-mode bench
+bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test:
 	$(MAKE) -f tb/tb.mk $@ SIM="$(SIM)"
 
 # protocol models, outside CI

@@ -86,3 +86,40 @@ $(BATCH_TEST_DIR)/bmu_tb: $(BATCH_TEST_RAM) $(BENCH_FILES) tb/tb.mk
 bench-batch-test: $(BATCH_TEST_DIR)/bmu_tb
 	! $< +test=bist +period_ns=1.25 > $(BATCH_TEST_DIR)/bist.log 2>&1
 	grep -m1 'outside every batch' $(BATCH_TEST_DIR)/bist.log
+
+# test mode, in a bench of its own
+TEST_MODE_DIR = $(BENCH_DIR)/test_mode
+TEST_MODE_FILES = $(BENCH_RTL) $(BENCH_MODELS) tb/bmu_tb_pkg.sv tb/bmu_test_mode_tb.sv
+TEST_MODE_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module bmu_test_mode_tb
+
+.PHONY: bench-test-mode bench-test-mode-test
+
+$(TEST_MODE_DIR)/%/bmu_test_mode_tb:
+	@mkdir -p $(@D)
+	$(VERILATOR) $(TEST_MODE_FLAGS) -Mdir $(@D)/obj -o ../bmu_test_mode_tb -j $(BENCH_JOBS) \
+	  $(TEST_MODE_SOURCES) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+
+$(TEST_MODE_DIR)/design/bmu_test_mode_tb: TEST_MODE_SOURCES = $(TEST_MODE_FILES)
+$(TEST_MODE_DIR)/design/bmu_test_mode_tb: $(TEST_MODE_FILES) tb/tb.mk
+
+bench-test-mode: $(TEST_MODE_DIR)/design/bmu_test_mode_tb
+	$< +test=capture +period_ns=1.25 > $(TEST_MODE_DIR)/capture.log 2>&1 \
+	  || { tail -n 5 $(TEST_MODE_DIR)/capture.log; exit 1; }
+	grep -x 'BENCH PASS' $(TEST_MODE_DIR)/capture.log
+
+# With every clock multiplexer's select held on its functional clock, the bench must fail.
+TEST_MODE_MUX = $(TEST_MODE_DIR)/planted/bmu_clock_mux.sv
+
+$(TEST_MODE_MUX): rtl/bmu_clock_mux.sv
+	@mkdir -p $(@D)
+	sed 's/\.A (test_mode),/.A (1'"'"'b0),/' $< > $@
+	@! cmp -s $< $@ || { echo "the select was not planted in $@"; rm -f $@; exit 1; }
+
+$(TEST_MODE_DIR)/planted/bmu_test_mode_tb: TEST_MODE_SOURCES = \
+  $(subst rtl/bmu_clock_mux.sv,$(TEST_MODE_MUX),$(TEST_MODE_FILES))
+$(TEST_MODE_DIR)/planted/bmu_test_mode_tb: $(TEST_MODE_MUX) $(TEST_MODE_FILES) tb/tb.mk
+
+bench-test-mode-test: $(TEST_MODE_DIR)/planted/bmu_test_mode_tb
+	! $< +test=capture +period_ns=1.25 > $(TEST_MODE_DIR)/planted.log 2>&1
+	grep -m1 'BENCH FAIL' $(TEST_MODE_DIR)/planted.log
