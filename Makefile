@@ -109,7 +109,7 @@ batch-power-test: $(BATCH_DIR)/11/bench
 
 $(BATCH_DIR)/%/bench: $(BATCH_FILES)
 	mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DBATCH_LIMIT_MW=$* \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DBATCH_LIMIT_MW=$* -DBMU_SRAM_BATCH \
 	  --top-module bmu_tb -Mdir $(@D)/obj -o ../bench -j 8 $(BATCH_FILES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # power, IR drop and flat timing of the routed levels, outside CI

@@ -97,6 +97,7 @@
     ],
     "inc": [],
     "data": [],
+    "defines": ["BMU_SRAM_BATCH"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -66,6 +66,7 @@
     "instance": "dut.u_slice0",
     "inc": [],
     "data": [],
+    "defines": ["BMU_SRAM_BATCH"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -64,7 +64,7 @@ $(ANALYSIS)/bist_activity.txt: $(PROBE_BUILD)/bist.log scripts/ir_bist_activity.
 # the same probes in the event-driven simulator, as a second count
 $(PROBE_BUILD)_sim/bench.f: $(BENCH_FILES) $(PROBES) tb/tb.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' $(BENCH_FILES) $(PROBES) > $@
+	@printf '%s\n' $(BENCH_DEFINES) $(BENCH_FILES) $(PROBES) > $@
 
 $(PROBE_BUILD)_sim/%.log: $(PROBE_BUILD)_sim/bench.f
 	$(SIM) -f $< --top bmu_tb --seed 1 --timescale 1ns/1ps +test=$* +period_ns=1.25 > $@ 2>&1 || { tail -n 20 $@; exit 1; }

@@ -1,6 +1,6 @@
-// Bound into the SRAM models, so that the bench sees the enables at the macro pins in RTL
-// and in netlists alike. Each SRAM is numbered as BIST_RESULT numbers it: page state 0 to 7,
-// ring 8 and 9, open-page table 10 to 13.
+// The SRAM models hold a probe each when the bench is built with BMU_SRAM_BATCH, so that the
+// bench sees the enables at the macro pins in RTL and in netlists alike. Each SRAM is numbered
+// as BIST_RESULT numbers it: page state 0 to 7, ring 8 and 9, open-page table 10 to 13.
 
 package bmu_sram_batch_pkg;
 
@@ -84,9 +84,3 @@ module bmu_sram_batch_probe (
   end
 
 endmodule
-
-bind fakeram7_256x34 bmu_sram_batch_probe u_sram_batch (.clk(clk), .enable(ce_in));
-
-bind fakeram_256x64 bmu_sram_batch_probe u_sram_batch (.clk(clk), .enable(ce_in));
-
-bind fakeregfile_128x64 bmu_sram_batch_probe u_sram_batch (.clk(rclk), .enable(ren_in | wen_in));

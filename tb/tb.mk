@@ -20,8 +20,11 @@ bench_seed = $(or $(word 2,$(subst -, ,$(1))),1)
 bench_args = +test=$(call bench_test,$(1))$(if $(word 2,$(subst -, ,$(1))), \
   +seed=$(call bench_seed,$(1)))
 
+# the SRAM models take the bench's batch probe only with this define
+BENCH_DEFINES = +define+BMU_SRAM_BATCH
+
 BENCH_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module bmu_tb
+  --top-module bmu_tb $(BENCH_DEFINES)
 
 # a log passes when its last line from the bench says BENCH PASS and nothing failed
 define bench_verdict
@@ -57,7 +60,7 @@ bench: $(BENCH_RUNS:%=$(BENCH_DIR)/verilator/%.log)
 # SIM comes from tools/tools.mk and takes -f, --top, --seed and plusargs
 $(BENCH_DIR)/sim/bench.f: $(BENCH_FILES) tb/tb.mk
 	@mkdir -p $(BENCH_DIR)/sim
-	@printf '%s\n' $(BENCH_FILES) > $@
+	@printf '%s\n' $(BENCH_DEFINES) $(BENCH_FILES) > $@
 
 $(BENCH_DIR)/sim/%.log: $(BENCH_DIR)/sim/bench.f
 	@test -n "$(SIM)" || { echo "SIM is not set, see tools/tools.mk"; exit 1; }

@@ -20,4 +20,12 @@ module fakeram_256x64 (
     end
   end
 
+`ifdef BMU_SRAM_BATCH
+  // the bench's SRAM batch check
+  bmu_sram_batch_probe u_sram_batch (
+    .clk    (clk),
+    .enable (ce_in)
+  );
+`endif
+
 endmodule

@@ -26,4 +26,12 @@ module fakeregfile_128x64 (
     end
   end
 
+`ifdef BMU_SRAM_BATCH
+  // the bench's SRAM batch check
+  bmu_sram_batch_probe u_sram_batch (
+    .clk    (rclk),
+    .enable (ren_in | wen_in)
+  );
+`endif
+
 endmodule
