@@ -94,8 +94,8 @@ handoff: layout
 # probe to 11 mW and must fail
 BATCH_DIR := build/batch_power
 BATCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bmu.json"))["files"]))') \
-  sim/macros/fakeram7_256x34.v sim/macros/fakeram_256x64.v sim/macros/fakeregfile_128x64.v sim/cells/asap7_cells.v \
-  tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_sram_batch.sv tb/bmu_tb.sv tests/checks/sram_batch_power.sv
+  sim/macros/bmu_sram_batch.sv sim/macros/fakeram7_256x34.v sim/macros/fakeram_256x64.v sim/macros/fakeregfile_128x64.v \
+  sim/cells/asap7_cells.v tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_tb.sv tests/checks/sram_batch_power.sv
 
 .PHONY: batch-power batch-power-test
 batch-power: $(BATCH_DIR)/12/bench

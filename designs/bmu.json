@@ -92,7 +92,6 @@
     "files": [
       "tb/bmu_tb_pkg.sv",
       "tb/bmu_ref_model.sv",
-      "tb/bmu_sram_batch.sv",
       "tb/bmu_tb.sv"
     ],
     "inc": [],

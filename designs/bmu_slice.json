@@ -60,7 +60,6 @@
       "rtl/bmu.sv",
       "tb/bmu_tb_pkg.sv",
       "tb/bmu_ref_model.sv",
-      "tb/bmu_sram_batch.sv",
       "tb/bmu_tb.sv"
     ],
     "instance": "dut.u_slice0",

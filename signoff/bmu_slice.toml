@@ -49,12 +49,12 @@ to_ns = "window_end_ns"
 # memories
 [[macro]]
 name = "fakeram7_256x34"
-model = ["sim/macros/fakeram7_256x34.v"]
+model = ["sim/macros/fakeram7_256x34.v", "sim/macros/bmu_sram_batch.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/macros/fakeram_256x64.v"]
+model = ["sim/macros/fakeram_256x64.v", "sim/macros/bmu_sram_batch.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.v"]
+model = ["sim/macros/fakeregfile_128x64.v", "sim/macros/bmu_sram_batch.sv"]

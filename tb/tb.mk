@@ -7,8 +7,8 @@ BENCH_JOBS ?= 8
 BENCH_RTL ?= $(shell python3 -c 'import glob, json; \
   files = json.load(open("designs/bmu.json"))["files"]; \
   print(" ".join(path for pattern in files for path in sorted(glob.glob(pattern))))')
-BENCH_MODELS = $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v
-BENCH_TB = tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_sram_batch.sv tb/bmu_tb.sv
+BENCH_MODELS = sim/macros/bmu_sram_batch.sv $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v
+BENCH_TB = tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_tb.sv
 BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 
 # a run is a test name and an optional seed after a dash

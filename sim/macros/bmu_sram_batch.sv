@@ -1,6 +1,7 @@
-// The SRAM models hold a probe each when the bench is built with BMU_SRAM_BATCH, so that the
-// bench sees the enables at the macro pins in RTL and in netlists alike. Each SRAM is numbered
-// as BIST_RESULT numbers it: page state 0 to 7, ring 8 and 9, open-page table 10 to 13.
+// The bench's SRAM batch check. Each SRAM model holds a probe when the bench is built with
+// BMU_SRAM_BATCH, so that the bench sees the enables at the macro pins in RTL and in netlists
+// alike. Each SRAM is numbered as BIST_RESULT numbers it: page state 0 to 7, ring 8 and 9,
+// open-page table 10 to 13.
 
 package bmu_sram_batch_pkg;
 
