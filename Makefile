@@ -6,7 +6,7 @@ include tools/tools.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci function bench bench-sim model early early-slice early-top signoff \
+.PHONY: ci function bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test model early early-slice early-top signoff \
   slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views top-synth top-place
 
 # checks of every landing
@@ -16,8 +16,9 @@ ci: function slice-place slice-check-test slice-equiv slice-equiv-test early
 function:
 	$(SIGNOFF) run signoff/bmu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
 
-# bench runs of our own, in Verilator and in the event-driven simulator
-bench bench-sim:
+# bench runs of our own, in Verilator and in the event-driven simulator, the test-mode
+# bench, and the failure tests of the SRAM batch check and the test-mode bench
+bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test:
 	$(MAKE) -f tb/tb.mk $@ SIM="$(SIM)"
 
 # protocol models, outside CI
@@ -114,8 +115,8 @@ handoff-sdc-check-test:
 # probe to 11 mW and must fail
 BATCH_DIR := build/batch_power
 BATCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bmu.json"))["files"]))') \
-  sim/macros/fakeram7_256x34.v sim/macros/fakeram_256x64.v sim/macros/fakeregfile_128x64.v sim/cells/asap7_cells.v \
-  tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_tb.sv tests/checks/sram_batch_power.sv
+  sim/macros/bmu_sram_batch.sv sim/macros/fakeram7_256x34.v sim/macros/fakeram_256x64.v sim/macros/fakeregfile_128x64.v \
+  sim/cells/asap7_cells.v tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_tb.sv tests/checks/sram_batch_power.sv
 
 .PHONY: batch-power batch-power-test
 batch-power: $(BATCH_DIR)/12/bench
@@ -129,7 +130,7 @@ batch-power-test: $(BATCH_DIR)/11/bench
 
 $(BATCH_DIR)/%/bench: $(BATCH_FILES)
 	mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DBATCH_LIMIT_MW=$* \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DBATCH_LIMIT_MW=$* -DBMU_SRAM_BATCH \
 	  --top-module bmu_tb -Mdir $(@D)/obj -o ../bench -j 8 $(BATCH_FILES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # power, IR drop and flat timing of the routed levels, outside CI

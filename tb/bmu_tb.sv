@@ -21,6 +21,12 @@ module bmu_tb;
   localparam int BIST_MIN_CYCLES = 9000;
   localparam int RESPONSE_LIMIT = 4000;
 
+  // The SRAM batch check starts once traffic can no longer reach an SRAM: this many edges
+  // after rst_n falls, when every slice is in reset, and after the last answer of a drain
+  // before BIST, when close updates in flight have landed.
+  localparam int BATCH_RESET_EDGES = 12;
+  localparam int BATCH_BIST_EDGES = 64;
+
   // ready is sampled low from this edge after rst_n falls, and leases end one edge later
   localparam int READY_FALL_EDGE = 3;
 
@@ -119,6 +125,7 @@ module bmu_tb;
     int bad_percent = 0;
     bit close_plan = 0;
     int workload_queues = 0;
+    bit workload_in_order = 0;
     int workload_copies = 0;
     int workload_close_percent = 0;
     bit workload_close_all = 0;
@@ -148,6 +155,7 @@ module bmu_tb;
     bit core_busy_seen = 0;
     int apb_resets_done = 0;
     int lease_queue = 400;
+    longint bist_batches_from = 0;
   endclass
 
   bench_settings settings = new();
@@ -172,6 +180,9 @@ module bmu_tb;
   bench_response_t responses[int];
   int next_id;
 
+  // workload queues opened in order, by home
+  int workload_next[HOMES];
+
   // random traffic
   logic [11:0] queue_pool[$];
   int close_countdown[QUEUES];
@@ -184,6 +195,11 @@ module bmu_tb;
 
   // figures
   int latency_count[16];
+
+  // sram batches
+  longint batch_cycles = 0;
+  int batch_peak_mw = 0;
+  bit batch_names_checked = 0;
 
   // apb master
   bit apb_go = 0;
@@ -353,6 +369,7 @@ module bmu_tb;
           settings.ports_shut = 0;
           settings.responses_shut = 0;
           settings.reset_seen = 0;
+          settings.bist_batches_from = 0;
         end
       end else if (edge_count > settings.reopen_latest) begin
         bench_fail("ports still closed long after the reset ended");
@@ -510,6 +527,58 @@ module bmu_tb;
     drive_egress();
   end
 
+  // In a sweep or a BIST run a slice may enable only SRAMs of one batch in each cycle.
+  always @(negedge clk) begin
+    check_sram_batches();
+  end
+
+  function automatic void check_sram_batches();
+    logic [13:0] enabled;
+    int power_mw;
+    bit fits;
+    bit active;
+
+    active = (settings.reset_seen && settings.reset_edges >= BATCH_RESET_EDGES) ||
+             (settings.bist_batches_from != 0 && edge_count >= settings.bist_batches_from);
+    if (active && !batch_names_checked) begin
+      batch_names_checked = 1;
+      if (bmu_sram_batch_pkg::unnamed != 0) begin
+        bench_fail($sformatf("%0d SRAM models are in no slice or have no number",
+                             bmu_sram_batch_pkg::unnamed));
+      end
+      for (int slice = 0; slice < home_count; slice++) begin
+        for (int sram = 0; sram < 14; sram++) begin
+          if (!bmu_sram_batch_pkg::present[slice * 14 + sram]) begin
+            bench_fail($sformatf("slice %0d SRAM %0d has no batch probe", slice, sram));
+          end
+        end
+      end
+    end
+    for (int slice = 0; slice < home_count; slice++) begin
+      enabled = '0;
+      power_mw = 0;
+      for (int sram = 0; sram < 14; sram++) begin
+        if (bmu_sram_batch_pkg::enabled[slice * 14 + sram]) begin
+          enabled[sram] = 1'b1;
+          power_mw += bmu_sram_batch_pkg::POWER_MW[sram];
+        end
+        bmu_sram_batch_pkg::enabled[slice * 14 + sram] = 0;
+      end
+      if (active) begin
+        fits = 0;
+        for (int batch = 0; batch < 5; batch++) begin
+          if ((enabled & ~bmu_sram_batch_pkg::BATCHES[batch]) == '0) fits = 1;
+        end
+        if (!fits) begin
+          bench_fail($sformatf("slice %0d enables SRAMs %014b in one cycle, %0d mW, outside every batch",
+                               slice, enabled, power_mw));
+        end
+        if (power_mw > batch_peak_mw) batch_peak_mw = power_mw;
+      end
+    end
+    if (active) batch_cycles++;
+  endfunction
+
   function automatic logic [11:0] pick_queue();
     logic [11:0] queue;
 
@@ -531,6 +600,7 @@ module bmu_tb;
     next_edge = edge_count + 1;
     for (int port = 0; port < port_count; port++) begin
       if (!drive_request[port].valid) begin
+        home = -1;
         request.valid = 0;
         request.id = 0;
         request.keep = 0;
@@ -540,7 +610,9 @@ module bmu_tb;
         end else if (settings.ingress_mode == INGRESS_WORKLOAD) begin
           home = (port + int'(next_edge % HOMES)) % HOMES;
           request.valid = settings.home_mask[home];
-          request.queue = make_queue(home, rand_below(settings.workload_queues));
+          request.queue = make_queue(home, settings.workload_in_order
+                                           ? workload_next[home] % settings.workload_queues
+                                           : rand_below(settings.workload_queues));
           request.copies = 5'(settings.workload_copies);
           request.close = settings.workload_close_all || chance(settings.workload_close_percent);
         end else if (settings.ingress_mode == INGRESS_RANDOM && queue_pool.size() > 0 &&
@@ -571,6 +643,8 @@ module bmu_tb;
             drive_request[port] = request;
             if (directed[port].size() > 0 && request.id == directed[port][0].id) begin
               void'(directed[port].pop_front());
+            end else if (home >= 0) begin
+              workload_next[home]++;
             end
           end
         end
@@ -819,6 +893,13 @@ module bmu_tb;
       repeat (copies) release_queue[port].push_back(item);
     endfunction
 
+    function bit workload_queues_opened();
+      for (int home = 0; home < home_count; home++) begin
+        if (workload_next[home] < settings.workload_queues) return 0;
+      end
+      return 1;
+    endfunction
+
     function bit requests_idle();
       for (int port = 0; port < port_count; port++) begin
         if (drive_request[port].valid || directed[port].size() > 0) return 0;
@@ -1021,10 +1102,16 @@ module bmu_tb;
       end
     endfunction
 
+    // each port takes the homes in turn, so that the closes spread over the slices
     task close_open_queues();
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        if (model.queue_is_open(12'(queue))) begin
-          void'(send(queue % PORTS, 12'(queue), 1, 1, 0));
+      logic [11:0] queue;
+
+      for (int local_queue = 0; local_queue < QUEUES / HOMES; local_queue++) begin
+        for (int home = 0; home < home_count; home++) begin
+          queue = make_queue(home, local_queue);
+          if (model.queue_is_open(queue)) begin
+            void'(send((home + local_queue) % PORTS, queue, 1, 1, 0));
+          end
         end
       end
     endtask
@@ -1114,8 +1201,46 @@ module bmu_tb;
         bench_fail($sformatf("%0d core resets reached the design, the run made %0d", reset_falls,
                              settings.resets_done + 1));
       end
+      $display("SRAM batches: %0d cycles of sweeps and BIST, peak %0d mW in a slice", batch_cycles,
+               batch_peak_mw);
+      if (batch_cycles < 1024) bench_fail("the SRAM batch check saw no whole sweep");
       $display("BENCH PASS");
       $finish;
+    endtask
+
+    // Releases spread over homes and banks are taken at eight a cycle. Requests may wait
+    // for the stash, so only releases are held to it.
+    task steady_window(input int cycles, output realtime start_ns, output realtime end_ns);
+      settings.window_cycles = 0;
+      settings.window_requests = 0;
+      settings.window_releases = 0;
+      settings.window_release_gaps = 0;
+      settings.window_release_stalls = 0;
+      settings.window_request_stalls = 0;
+      settings.window_latency = 0;
+      for (int latency = 0; latency < 16; latency++) begin
+        latency_count[latency] = 0;
+      end
+      settings.window_on = 1;
+      start_ns = $realtime;
+      tick(cycles);
+      settings.window_on = 0;
+      end_ns = $realtime;
+
+      $display("window of %0d cycles: %0d requests, %0d releases", settings.window_cycles,
+               settings.window_requests, settings.window_releases);
+      for (int latency = 0; latency < 16; latency++) begin
+        if (latency_count[latency] != 0) begin
+          $display("latency %0d cycles: %0d responses", latency, latency_count[latency]);
+        end
+      end
+      $display("window stalls: %0d requests and %0d releases held by ready, %0d release gaps",
+               settings.window_request_stalls, settings.window_release_stalls,
+               settings.window_release_gaps);
+      if (settings.window_release_stalls != 0) begin
+        bench_fail($sformatf("%0d releases held by ready in the steady window",
+                             settings.window_release_stalls));
+      end
     endtask
 
     // runs
@@ -1126,6 +1251,7 @@ module bmu_tb;
       realtime window_start_ns;
       realtime window_end_ns;
       int ids[PORTS];
+      int waited;
 
       check_pages("after the sweep");
 
@@ -1141,52 +1267,35 @@ module bmu_tb;
         end
       end
       tick(20);
+
+      // every queue of every home opens a page once, then queues are drawn at random
       settings.home_mask = 8'hFF;
-      settings.workload_queues = 24;
+      settings.workload_queues = 512;
       settings.workload_copies = 2;
       settings.workload_close_percent = 2;
+      settings.workload_in_order = 1;
       settings.ingress_mode = INGRESS_WORKLOAD;
+      waited = 0;
+      while (!workload_queues_opened()) begin
+        tick();
+        waited++;
+        if (waited > 4000) bench_fail("the workload's queues were not all opened");
+      end
+      $display("every queue opened in %0d cycles", waited);
+      settings.workload_in_order = 0;
       tick(300);
 
       settings.workload_copies = 1;
       settings.egress_mode = EGRESS_WORKLOAD;
       tick(100);
 
-      settings.window_cycles = 0;
-      settings.window_requests = 0;
-      settings.window_releases = 0;
-      settings.window_release_gaps = 0;
-      settings.window_release_stalls = 0;
-      settings.window_request_stalls = 0;
-      settings.window_latency = 0;
-      settings.window_on = 1;
-      window_start_ns = $realtime;
-      tick(1000);
-      settings.window_on = 0;
-      window_end_ns = $realtime;
+      steady_window(1000, window_start_ns, window_end_ns);
 
       // the power check measures the steady window, where every port is busy
       $display("FIGURE window_start_ns %.1f", window_start_ns);
       $display("FIGURE window_end_ns %.1f", window_end_ns);
       alloc_rate = real'(settings.window_requests) / real'(settings.window_cycles) * 0.8;
       release_rate = real'(settings.window_releases) / real'(settings.window_cycles) * 0.8;
-      $display("window of %0d cycles: %0d requests, %0d releases", settings.window_cycles,
-               settings.window_requests, settings.window_releases);
-      for (int latency = 0; latency < 16; latency++) begin
-        if (latency_count[latency] != 0) begin
-          $display("latency %0d cycles: %0d responses", latency, latency_count[latency]);
-        end
-      end
-      $display("window stalls: %0d requests and %0d releases held by ready, %0d release gaps",
-               settings.window_request_stalls, settings.window_release_stalls,
-               settings.window_release_gaps);
-
-      // Releases spread over homes and banks are taken at eight a cycle. Requests may wait
-      // for the stash, so only releases are held to it.
-      if (settings.window_release_stalls != 0) begin
-        bench_fail($sformatf("%0d releases held by ready in the steady window",
-                             settings.window_release_stalls));
-      end
 
       settings.ingress_mode = INGRESS_IDLE;
       wait_requests_done();
@@ -1240,6 +1349,8 @@ module bmu_tb;
 
     task run_contention();
       bench_response_t response;
+      realtime start_ns;
+      realtime end_ns;
       longint accepted_before;
       longint accepted;
       int ids[$];
@@ -1287,6 +1398,20 @@ module bmu_tb;
       settings.close_percent = 6;
       random_traffic(100, 100);
       tick(400);
+      stop_traffic();
+
+      // Hot queues, 24 a home and all in the first table SRAM: pages fill and close within
+      // the window, so close updates meet releases in the page-state banks, and requests to
+      // one queue follow each other through the table's bypass.
+      settings.workload_queues = 24;
+      settings.workload_copies = 2;
+      settings.workload_close_percent = 2;
+      settings.ingress_mode = INGRESS_WORKLOAD;
+      tick(300);
+      settings.workload_copies = 1;
+      settings.egress_mode = EGRESS_WORKLOAD;
+      tick(100);
+      steady_window(1000, start_ns, end_ns);
       drain_and_check("after contention");
     endtask
 
@@ -2016,6 +2141,7 @@ module bmu_tb;
         if (waited > 200) bench_fail("requests unanswered after the BIST start");
       end
       end_leases();
+      settings.bist_batches_from = edge_count + BATCH_BIST_EDGES;
       settings.ingress_mode = INGRESS_IDLE;
       settings.egress_mode = EGRESS_IDLE;
       tick(300);
@@ -2053,6 +2179,7 @@ module bmu_tb;
       // a second run with no core reset since the first
       start_bist("the second BIST start");
       end_leases();
+      settings.bist_batches_from = edge_count + BATCH_BIST_EDGES;
       wait_bist_end();
       expect_reg(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after the second run");
       check_irq(9'h100, "end of the second BIST run");
@@ -2169,13 +2296,10 @@ module bmu_tb;
       tick(300);
 
       // a core reset ends a BIST run and its result
-      apb_write_reg(REG_BIST_CTRL, 32'h1);
-      tick(2);
-      settings.ports_shut = 1;
-      settings.reopen_earliest = edge_count + BIST_MIN_CYCLES;
-      settings.reopen_latest = edge_count + 20000;
+      start_bist("the BIST start before a core reset");
       while (!model.quiet()) tick();
       end_leases();
+      settings.bist_batches_from = edge_count + BATCH_BIST_EDGES;
       tick(400);
       core_reset(6);
       tick(20);
@@ -2442,6 +2566,9 @@ module bmu_tb;
     end
     for (int latency = 0; latency < 16; latency++) begin
       latency_count[latency] = 0;
+    end
+    for (int home = 0; home < HOMES; home++) begin
+      workload_next[home] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
