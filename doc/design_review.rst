@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below has a
 failing case that was worked through the plan. A second review of the plan
-added the R2 cases. The bench runs named below are those of ``bmu_tb``.
+added the R2 cases, and a reading of the landed design before hand-off added
+the R3 cases. The bench runs named below are those of ``bmu_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +96,38 @@ added the R2 cases. The bench runs named below are those of ``bmu_tb``.
      - A core reset of three ``clk`` cycles falls between two ``pclk`` edges. The APB half never sees it and waits for an acknowledge forever, or the core replays the write.
      - The level "core in reset or sweep", at least 1,024 cycles long, is synchronized into ``pclk`` and clears the APB half with ``apb_slverr``.
      - run ``core_reset`` (short pulse)
+   * - R3-1
+     - serious
+     - The check of skew within a shift group counted each slice as one sink, its ``clk`` pin's arrival plus the one latest clock path of its view, so the spread among a slice's own registers never entered the figure. Group 3, slices 6 and 7 and no top register, read 2.6 ps, the difference between two pins.
+     - The check now times the top's netlist and eight copies of the slice's netlist flat, each with its own parasitics, in shift mode at the slow corner, and spans every flop and lockup latch of the group from the earliest arrival to the latest, naming both. Groups 0 to 3 read 59.9, 32.8, 46.5 and 21.7 ps against 100 ps, so neither tree needed a change. A slice's own registers spread over 19 ps.
+     - ``make shift-skew`` and its failure test ``shift-skew-test`` (limit of 10 ps), R28
+   * - R3-2
+     - moderate
+     - Mutant survivors within a test's reach. The top's group 0 clock multiplexer held on ``clk`` (top 24) survived, since driving ``test_mode`` from the main bench made its zero-delay build race between the scan groups. The slice's SRAM enables in BIST (slice 0 and 98) survived, since only the 12 mW batch probe outside the bench saw them.
+     - A test-mode bench of its own raises ``test_mode`` with every clock low and pulses one group's scan clock at a time, as the capture rule says. The main bench checks in its ``bist``, ``core_reset`` and ``apb_reset`` runs that each slice enables only the SRAMs of one sweep or BIST batch in a cycle. Survivors that change no output (slice 29 and 103, top 11) stay listed with their arguments.
+     - test-mode bench, runs ``bist``, ``core_reset`` and ``apb_reset``, R26
+   * - R3-3
+     - moderate
+     - The workload drew each home's queues from 24 queues, all in the first of the slice's four open-page table memories, so throughput, accessed fractions and the activity for power and IR never saw the other three.
+     - The workload draws its queues from all 512 of each home. The small hot set stays as a case of the ``contention`` run. Power and IR were computed again at both levels from the new activity.
+     - run ``workload``, R26, R28
+   * - R3-4
+     - low
+     - The slice's ``bist`` constraints held ``u_bist.bist_sel_q$_DFFE_PP_/QN``, a name that holds synthesis's tag for the kind of cell. Another cell kind or scan swap renames the register and the case analysis matches nothing.
+     - The register keeps its RTL name through synthesis (register policy ``keep``) and the scan swap, and the constraint matches that name with any tag. The constraints stop with an error unless exactly one pin matches. No RTL change.
+     - ``slice-check-test`` (a netlist with the register renamed)
+   * - R3-5
+     - low
+     - The README did not compare the design's size with the requirements' 185,000 cells and 112 SRAMs as placed.
+     - A row of the README gives the logic cells as placed at each level and in total, with taps, fill and SRAMs apart, against the specification's budget.
+     - ``make cell-counts``, R28
+   * - R3-6
+     - moderate
+     - A BIST run ends with a reset of every slice register, so ``BIST_RESULT`` reads 0 once the run has ended, while the register table called it the failed SRAMs of the last run. After a run only ``BIST_STATUS`` names the failing slices.
+     - The interface now says that ``BIST_RESULT`` gathers a run's failed SRAMs while it runs and is cleared by the closing reset, and gives the batch order in cycles, so software names a failing memory by reading it during the run. Keeping it through the closing reset needs a new port or reset scheme in both levels, which this freeze leaves out. A fault found only at the end of the ring batch can be cleared before a read sees it.
+     - BIST on the routed netlists with a planted fault in each kind of memory, R27
+   * - R3-7
+     - moderate
+     - The top's abstract obstructed every layer over its whole bounding box, the north-east quarter included, so the chip could neither route in the notch kept for the queue scheduler nor reach the APB and test pins on its edge.
+     - The abstract's obstructions are cut to the L, one rectangle for each band of the outline.
+     - ``make handoff``, ``build/bmu/views/bmu.lef``
