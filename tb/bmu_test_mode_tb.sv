@@ -77,11 +77,14 @@ module bmu_test_mode_tb;
     $fatal(1, "stopped at the first mismatch");
   endtask
 
-  // functional clocks, pclk at a quarter cycle off clk
+  // functional clocks, pclk at an eighth of the rate and a quarter cycle off clk
+  int functional_edges = 0;
+
   task automatic functional_cycles(int cycles);
-    for (int cycle = 0; cycle < cycles; cycle++) begin
+    repeat (cycles) begin
       #(clk_period / 4.0);
-      if (cycle % 4 == 0) pclk = ~pclk;
+      if (functional_edges % 4 == 0) pclk = ~pclk;
+      functional_edges++;
       #(clk_period / 4.0);
       clk = 1'b1;
       #(clk_period / 2.0);
