@@ -5,6 +5,33 @@ source $::env(FLOW_DIR)/timing.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/top_report.tcl
 
+# setup repair by threshold voltage
+# Cells on the worst paths that end under the setup margin at a flip-flop, a slice pin or a
+# port move from RVT to LVT. Footprints and pins are the same, so the routes stand. Lockup
+# latches are left out: one that borrows ends at a slack of zero in the functional mode.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set swapped {}
+for {set round 0} {$round < 4} {incr round} {
+  set count [llength $swapped]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $::env(SETUP_MARGIN) -sort_by_slack] {
+    set end [get_property $path endpoint]
+    if {![catch {get_property $end instance} end_inst] && $end_inst ne "" \
+      && [string match DLL* [get_property $end_inst ref_name]]} continue
+    foreach point [get_property $path points] {
+      if {[catch {get_property [get_property $point pin] instance} inst] || $inst eq ""} continue
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base] || [regexp {^(DFF|SDF|DLL|ICG|TAP)} $master]} continue
+      set name [get_full_name $inst]
+      if {$name ni $swapped} {
+        replace_cell $name ${base}_ASAP7_75t_L
+        lappend swapped $name
+      }
+    }
+  }
+  if {[llength $swapped] == $count} break
+}
+puts "final: [llength $swapped] cells moved from RVT to LVT: [join $swapped { }]"
+
 # fill
 filler_placement $::env(FILL_CELLS)
 global_connect
