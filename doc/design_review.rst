@@ -99,8 +99,8 @@ the R3 cases. The bench runs named below are those of ``bmu_tb``.
    * - R3-1
      - serious
      - The check of skew within a shift group counted each slice as one sink, its ``clk`` pin's arrival plus the one latest clock path of its view, so the spread among a slice's own registers never entered the figure. Group 3, slices 6 and 7 and no top register, read 2.6 ps, the difference between two pins.
-     - The check now times the top's netlist and eight copies of the slice's netlist flat, each with its own parasitics, in shift mode at the slow corner, and spans every flop and lockup latch of the group from the earliest arrival to the latest, naming both. Groups 0 to 3 read 59.9, 32.8, 46.5 and 21.7 ps against 100 ps, so neither tree needed a change. A slice's own registers spread over 19 ps.
-     - ``make shift-skew`` and its failure test ``shift-skew-test`` (limit of 10 ps), R28
+     - The check now times the top's netlist and eight copies of the slice's netlist flat, each with its own parasitics, in shift mode at the slow corner, and spans every flop and lockup latch of the group from the earliest arrival to the latest, naming both. On the signed-off layouts groups 0 to 3 read 66.2, 43.5, 38.8 and 19.8 ps against 100 ps, so neither tree needed a change. A slice's own registers spread over about 19 ps.
+     - ``make shift-skew`` and its failure test ``shift-skew-test`` (limit of 10 ps), R29
    * - R3-2
      - moderate
      - Mutant survivors within a test's reach. The top's group 0 clock multiplexer held on ``clk`` (top 24) survived, since driving ``test_mode`` from the main bench made its zero-delay build race between the scan groups. The slice's SRAM enables in BIST (slice 0 and 98) survived, since only the 12 mW batch probe outside the bench saw them.
@@ -109,8 +109,8 @@ the R3 cases. The bench runs named below are those of ``bmu_tb``.
    * - R3-3
      - moderate
      - The workload drew each home's queues from 24 queues, all in the first of the slice's four open-page table memories, so throughput, accessed fractions and the activity for power and IR never saw the other three.
-     - The workload draws its queues from all 512 of each home. The small hot set stays as a case of the ``contention`` run. Power and IR were computed again at both levels from the new activity.
-     - run ``workload``, R26, R28
+     - The workload draws its queues from all 512 of each home. The small hot set stays as a window of the ``contention`` run. Power and IR were computed again at both levels from the new activity. Each slice then counts at 20.0 mW at the top, whose drop at the slices reached 1.69% against 1.6%, so the top's M8 straps were doubled and its M9 straps widened (1.34% in R29).
+     - run ``workload``, R26, R28, R29
    * - R3-4
      - low
      - The slice's ``bist`` constraints held ``u_bist.bist_sel_q$_DFFE_PP_/QN``, a name that holds synthesis's tag for the kind of cell. Another cell kind or scan swap renames the register and the case analysis matches nothing.
@@ -120,7 +120,7 @@ the R3 cases. The bench runs named below are those of ``bmu_tb``.
      - low
      - The README did not compare the design's size with the requirements' 185,000 cells and 112 SRAMs as placed.
      - A row of the README gives the logic cells as placed at each level and in total, with taps, fill and SRAMs apart, against the specification's budget.
-     - ``make cell-counts``, R28
+     - ``make cell-counts``, R29
    * - R3-6
      - moderate
      - A BIST run ends with a reset of every slice register, so ``BIST_RESULT`` reads 0 once the run has ended, while the register table called it the failed SRAMs of the last run. After a run only ``BIST_STATUS`` names the failing slices.

@@ -280,7 +280,7 @@ Chains     Top segment    Slice segment    Flip-flops  Latches  Inverting
 12 to 15   595            158              1,859       3        yes
 =========  =============  ===============  ==========  =======  =========
 
-The lengths are those of the layout of R21, and they follow the layout. The
+The lengths are those of the layout of R29, and they follow the layout. The
 slice has 16 chains of its own on its one clock pin, of 159 flip-flops
 (chains 0 to 7) and 158 (chains 8 to 15).
 
@@ -453,7 +453,7 @@ only. These figures rest on them and are estimates:
   includes such paths.
 
 The GDS files hold no layout of the memories. The DRC deck of the sign-off
-command read a fifth of each die's windows (570 of 2,850 at the top in R21).
+command read a fifth of each die's windows (570 of 2,850 at the top in R29).
 
 Two instances on one router
 ---------------------------
@@ -482,35 +482,36 @@ registers and BIST, and no signal passes between them.
 Measured figures
 ----------------
 
-Each figure is that of the named run in *Runs*. R18, R20 and R21 ran on the
-layouts of commit 959b356, and R22 on the bench of commit f85a469. Power and IR drop are at the typical corner (0.70 V), setup at SS
+Each figure is that of the named run in *Runs*. R29 ran the slice's layout
+of commit b94b913 and the top's of commit 01c52c6 with the bench of the same
+commits. Power and IR drop are at the typical corner (0.70 V), setup at SS
 and hold at FF. Rows marked as estimates rest on the memories' views or on
 the specification's SRAM power (see Estimates).
 
 ================================================================  ============================  ===  ========
 Figure                                                            Value                         Run  Estimate
 ================================================================  ============================  ===  ========
-power of the top at the workload's peak, slices included          150.4 mW                      R21  yes
-power of the top in BIST, worst batch                             155.5 mW                      R20  yes
-power of the top in shift                                         60.2 mW                       R20  yes
-power of the slice at the workload, its own run                   45.5 mW                       R18  yes
-static IR drop of the top at the bumps, functional (limit 1.6%)   1.443% VDD, 1.521% VSS        R21  yes
-static IR drop of the slice, functional (limit 0.8%)              0.445% VDD, 0.590% VSS        R18  yes
-static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.551% and 0.597%             R20  yes
-static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.730% and 0.291%             R20  yes
-SRAM power of a sweep or BIST batch, each slice (limit 12 mW)     12 mW                         R22  yes
-mean arrival of ``clk`` at the top's registers, SS, TT and FF     680, 476 and 360 ps           R21
-mean arrival of ``pclk``, SS, TT and FF                           633, 442 and 332 ps           R21
-mean arrival of ``scan_clk0`` in shift, SS, TT and FF             648, 452 and 341 ps           R21
-farthest port register from the mean at SS, ``clk`` and ``pclk``  19.0 and 1.7 ps               R21
-skew within shift groups 0 to 3 (limit 100 ps)                    60.2, 40.1, 53.9 and 2.6 ps   R20
-setup and hold slack of the top, every mode, slices by views      +12.8 and +19.0 ps            R21
-setup and hold slack of the slice, every mode                     +44.4 and +6.0 ps             R18  yes
-setup and hold slack between registers, flat across the levels    +34.4 and +11.1 ps            R20
-ports open after a core reset, routed netlists                    1.39 us into the run, about   R20
+power of the top at the workload's peak, slices included          179.4 mW                      R29  yes
+power of the top in BIST, worst batch                             155.6 mW                      R29  yes
+power of the top in shift                                         60.2 mW                       R29  yes
+power of the slice at the workload, its own run                   45.6 mW                       R29  yes
+static IR drop of the top at the bumps, functional (limit 1.6%)   1.336% VDD, 1.216% VSS        R29  yes
+static IR drop of the slice, functional (limit 0.8%)              0.451% VDD, 0.590% VSS        R29  yes
+static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.186% and 0.597%             R29  yes
+static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.467% and 0.291%             R29  yes
+SRAM power of a sweep or BIST batch, each slice (limit 12 mW)     12 mW                         R29  yes
+mean arrival of ``clk`` at the top's registers, SS, TT and FF     693, 484 and 365 ps           R29
+mean arrival of ``pclk``, SS, TT and FF                           648, 453 and 339 ps           R29
+mean arrival of ``scan_clk0`` in shift, SS, TT and FF             651, 454 and 342 ps           R29
+farthest port register from the mean at SS, any clock             22.4 ps                       R29
+skew within shift groups 0 to 3 (limit 100 ps)                    66.2, 43.5, 38.8, 19.8 ps     R29
+setup and hold slack of the top, every mode, slices by views      0 (latch) and +15.4 ps        R29
+setup and hold slack of the slice, every mode                     +44.4 and +6.0 ps             R29  yes
+setup and hold slack between registers, flat across the levels    +19.9 and +11.1 ps            R29
+ports open after a core reset, routed netlists                    1.39 us into the run, about   R29
                                                                   1,050 ``clk`` cycles after
                                                                   ``rst_n`` rose at 76 ns
-BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no  R20
-                                                                  failing slice 14.91 us after
+BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no  R29
+                                                                  failing slice 14.94 us after
                                                                   the start, ports open again
 ================================================================  ============================  ===  ========

@@ -169,3 +169,9 @@ window now runs from 4318.4 to 5568.4 ns, and the latency is 6 cycles instead
 of 7), and the bench runs above recorded them in ``runs/signoff.csv``. The
 test-mode bench does not count at a release, where the top's mutants stand at
 28 of 30 by the design's own bench.
+
+What followed: the slice's own power check on this workload gives 4.9 mW
+besides its SRAMs, so each slice copy counts at 20.0 mW at the top, and the
+top's drop at the slices then failed its limit (R28). The grid change of R28
+answers it, and the whole runs of R29 recorded the bench's figures with the
+rest.

@@ -295,6 +295,50 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 
      - 
      - 
+   * - R26
+     - b968201 to d246370
+     - both
+     - bench: test-mode bench, SRAM batch check, workload over all 512 queues; mutants 29 of 30 on both, control 20 of 20 and 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R27
+     - 5cdc8f4
+     - both
+     - BIST on the routed netlists, clean and with a stuck cell planted in a page-state SRAM, a ring SRAM and a table memory; every run and failure test as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R28
+     - f5b50a1, ec76d70
+     - ``bmu``
+     - ``--only power,ir`` with the spread workload: drop 1.687% and 1.675% against 1.6% at the slices; M8 straps doubled and M9 straps widened, 1.334% and 1.214% by the project's solver
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 61,282 placed
+     - 8,250
+   * - R29
+     - b94b913, 01c52c6
+     - both
+     - whole sign-off runs with ``--record``: SIGNOFF PASS on ``bmu_slice`` (11 min 41 s) and on ``bmu`` (85 min 52 s), own checks pass on the same layouts
+     - +44.4 (slice), 0 at a borrowing latch (top)
+     - 0
+     - +6.0 (slice), +15.4 (top)
+     - 0
+     - 0
+     - 18,536 and 61,282 placed
+     - 2,484 and 8,250
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -305,4 +349,6 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R13-own-checks.rst``, ``R14-crossing-fix.rst``,
 ``R15-batch-power.rst``, ``R17-slice-ir.rst``, ``R18-slice-signoff.rst``,
 ``R19-top-ir.rst``, ``R20-own-checks.rst``, ``R21-top-signoff.rst``,
-``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``. R16 and R25 decided nothing and have no record, and R24 is told in the record of R19.
+``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``,
+``R26-bench-closure.rst``, ``R27-bist-netlist.rst``, ``R28-top-ir-spread.rst``,
+``R29-closure-signoff.rst``. R16 and R25 decided nothing and have no record, and R24 is told in the record of R19.

@@ -1,27 +1,27 @@
 name,figure,value
 bmu,bench_alloc_gcps,6.4
-bmu,bench_alloc_latency_cycles,7
+bmu,bench_alloc_latency_cycles,6
 bmu,bench_release_gcps,6.4
-bmu,bench_window_end_ns,4928.4
-bmu,bench_window_start_ns,3678.4
-bmu,cell_area_um2,8254.71
+bmu,bench_window_end_ns,5568.4
+bmu,bench_window_start_ns,4318.4
+bmu,cell_area_um2,8249.54
 bmu,core_area_um2,266438
 bmu,die_area_um2,275252
-bmu,excepted_endpoints,4038
+bmu,excepted_endpoints,4070
 bmu,exceptions,11
-bmu,hold_slack_ns,0.019023
+bmu,hold_slack_ns,0.015355
 bmu,max_delays_ns,5
 bmu,period_ns,1.25
-bmu,power_mw,150.439
-bmu,setup_slack_ns,0.012769
+bmu,power_mw,179.44
+bmu,setup_slack_ns,0
 bmu,synth_cells,39842
 bmu,timed_endpoints,80720
-bmu,wire_length_um,657143
+bmu,wire_length_um,645295
 bmu_slice,bench_alloc_gcps,6.4
-bmu_slice,bench_alloc_latency_cycles,7
+bmu_slice,bench_alloc_latency_cycles,6
 bmu_slice,bench_release_gcps,6.4
-bmu_slice,bench_window_end_ns,4928.4
-bmu_slice,bench_window_start_ns,3678.4
+bmu_slice,bench_window_end_ns,5568.4
+bmu_slice,bench_window_start_ns,4318.4
 bmu_slice,cell_area_um2,2484.11
 bmu_slice,core_area_um2,15300.3
 bmu_slice,die_area_um2,16418.8
@@ -29,7 +29,7 @@ bmu_slice,excepted_endpoints,0
 bmu_slice,exceptions,7
 bmu_slice,hold_slack_ns,0.006027
 bmu_slice,period_ns,1.25
-bmu_slice,power_mw,45.4721
+bmu_slice,power_mw,45.5591
 bmu_slice,setup_slack_ns,0.044424
 bmu_slice,synth_cells,16123
 bmu_slice,timed_endpoints,23903
