@@ -339,6 +339,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 0
      - 18,536 and 61,282 placed
      - 2,484 and 8,250
+   * - R30
+     - b94b913, 01c52c6
+     - both
+     - further DRC draws on the signed-off GDS files: seeds 2 to 5 on the slice and 2 and 3 on the top, 0 violations in each
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -351,4 +362,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R19-top-ir.rst``, ``R20-own-checks.rst``, ``R21-top-signoff.rst``,
 ``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``,
 ``R26-bench-closure.rst``, ``R27-bist-netlist.rst``, ``R28-top-ir-spread.rst``,
-``R29-closure-signoff.rst``. R16 and R25 decided nothing and have no record, and R24 is told in the record of R19.
+``R29-closure-signoff.rst``, ``R30-drc-draws.rst``. R16 and R25 decided nothing and have no record, and R24 is told in the record of R19.
