@@ -350,6 +350,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 0
      - 
      - 
+   * - R31
+     - 1282212
+     - both
+     - release runs (``--release``): SIGNOFF PASS on both, every record figure repeated; ``make ci`` and ``make handoff`` from a clean clone pass
+     - +44.4 (slice), 0 at a borrowing latch (top)
+     - 0
+     - +6.0 (slice), +15.4 (top)
+     - 0
+     - 0
+     - 18,536 and 61,282 placed
+     - 2,484 and 8,250
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -362,4 +373,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R19-top-ir.rst``, ``R20-own-checks.rst``, ``R21-top-signoff.rst``,
 ``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``,
 ``R26-bench-closure.rst``, ``R27-bist-netlist.rst``, ``R28-top-ir-spread.rst``,
-``R29-closure-signoff.rst``, ``R30-drc-draws.rst``. R16 and R25 decided nothing and have no record, and R24 is told in the record of R19.
+``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``. R16 and R25 decided nothing and have no record, and R24 is told in the record of R19.
