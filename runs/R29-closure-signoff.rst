@@ -25,6 +25,18 @@ on the same layouts (``make -k own-checks`` at 01c52c6, 27 min 16 s, exit 0).
 The slice took 11 min 41 s on 8 threads, and the top 85 min 52 s on 8 threads
 beside two further DRC draws of the top on 3 and 4 threads (R30).
 
+Runs that stopped
+-----------------
+
+The first attempt gave ``--release`` and ``--record`` together at b94b913, and
+the command refused both levels at once (exit 2)::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A whole ``--record`` run of the top on the layout of ec76d70 was stopped
+after 6 minutes, with everything it had reached passing, once flat timing had
+found the miss below, and two DRC draws of the top were stopped with it (R30).
+
 Setup repair on the routed top
 ------------------------------
 

@@ -361,6 +361,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 0
      - 18,536 and 61,282 placed
      - 2,484 and 8,250
+   * - R32
+     - b94b913, ec76d70
+     - both
+     - stopped or refused: ``--release --record`` together refused with SIGNOFF ERROR on both levels; a whole top run on the layout before the setup repair stopped after 6 minutes with all it had reached passing; told in R29
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -373,4 +384,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R19-top-ir.rst``, ``R20-own-checks.rst``, ``R21-top-signoff.rst``,
 ``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``,
 ``R26-bench-closure.rst``, ``R27-bist-netlist.rst``, ``R28-top-ir-spread.rst``,
-``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``. R16 and R25 decided nothing and have no record, and R24 is told in the record of R19.
+``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, and R32 in that of R29.
