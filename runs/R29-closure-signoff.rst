@@ -35,7 +35,7 @@ the command refused both levels at once (exit 2)::
 
 A whole ``--record`` run of the top on the layout of ec76d70 was stopped
 after 6 minutes, with everything it had reached passing, once flat timing had
-found the miss below, and two DRC draws of the top were stopped with it (R30).
+found the miss below, and a DRC draw of the top was stopped with it (R30).
 
 Setup repair on the routed top
 ------------------------------
