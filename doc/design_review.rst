@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below has a
 failing case that was worked through the plan. A second review of the plan
 added the R2 cases, and a reading of the landed design before hand-off added
-the R3 cases. The bench runs named below are those of ``bmu_tb``.
+the R3 cases. The change of release 1.1 that keeps the BIST results after a run
+was reviewed in the same way, from the requirements and the change alone, and
+added the R4 cases. The bench runs named below are those of ``bmu_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +133,28 @@ the R3 cases. The bench runs named below are those of ``bmu_tb``.
      - The top's abstract obstructed every layer over its whole bounding box, the north-east quarter included, so the chip could neither route in the notch kept for the queue scheduler nor reach the APB and test pins on its edge.
      - The abstract's obstructions are cut to the L, one rectangle for each band of the outline.
      - ``make handoff``, ``build/bmu/views/bmu.lef``
+   * - R4-1
+     - serious
+     - A read of a slice register that arrives while the top reads the BIST results waits behind the hold. The hold fell at the edge into the closing reset, the access went out one edge later into a link already in reset, and its flag of an access in flight stayed set, since only a core reset cleared it. The next BIST run then waited in the gathering for ever, with the ports closed. Software that polls ``BIST_RESULT`` during a run hit it every time.
+     - A traffic reset clears the flags, since it drops every access on the links, and the hold stays until the closing reset has begun, so a held access is never sent into a link in reset.
+     - run ``bist`` (a slice read held by the gathering, then a second run that must end)
+   * - R4-2
+     - moderate
+     - The interface said that a held access is then served or ends with ``apb_slverr``. It can only end with ``apb_slverr``, because the closing reset follows the gathering at once, and a held write is lost.
+     - The interface says which accesses are served first (those that reached a slice before the read began) and that a later one ends with ``apb_slverr`` and has no effect.
+     - run ``bist``
+   * - R4-3
+     - moderate
+     - ``BIST_MEMORIES`` loaded at the edge of the answers and ``BIST_STATUS`` one edge later, so for one cycle a slice's fail bit disagreed with its ``BIST_MEMORIES``, against the statement that both take the result at one edge.
+     - The sequencer leaves the gathering at the edge of the last answer, so both load together.
+     - run ``bist`` (fail bit against ``BIST_MEMORIES`` in every cycle)
+   * - R4-4
+     - low
+     - The read's duration was given as about 22 cycles and at most 64, with neither the start nor the end named and the 64 not derived.
+     - The interface gives 23 cycles from the last slice dropping ``bist_busy`` to the end of the read, and at most 42 with a slice-register access in flight: two sampling stages, one hold cycle, one wait cycle, 18 cycles of link round trip and one more for the in-flight access's 18.
+     - run ``bist``
+   * - R4-5
+     - moderate
+     - The change came without a bench change: nothing read 0x060 to 0x07C, and the bench's address map would have flagged a correct answer there as an unlisted address.
+     - The release's bench patch adds ``BIST_MEMORIES`` to the register map and checks it after every BIST run, after each reset alone, in the first access after each reset, and against ``BIST_STATUS``.
+     - runs ``bist``, ``apb_reset``, ``core_reset``

@@ -334,7 +334,8 @@ APB reset alone
   is in reset waits, and is served normally once the synchronized reset ends,
   two ``pclk`` edges after ``presetn`` rises.
 * The APB-domain registers return to their reset values. Core-side registers
-  keep theirs, and a BIST run goes on to its end.
+  keep theirs, ``BIST_MEMORIES`` included, and a BIST run goes on to its end
+  and gathers its results as without the reset.
 
 An access in flight when either reset starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,6 +409,11 @@ listed completes with ``apb_slverr`` and read data 0.
      - core
      - RO
      - 7:0 pages in the pool, saturating at 255; 16 ``pool_empty``
+   * - 0x060 + 4 s
+     - ``BIST_MEMORIES`` of slice ``s``
+     - core
+     - RO
+     - 13:0 SRAMs of slice ``s`` that failed in the last BIST run that ended, numbered as in ``BIST_RESULT``; 0 after a core reset
    * - 0x100 + 0x40 s + 4 r
      - slice register ``r`` of slice ``s``
      - core
@@ -463,7 +469,7 @@ Slice registers
    * - 9
      - ``BIST_RESULT``
      - RO
-     - 13:0 failed SRAMs found so far in the BIST run in progress (0 to 7 page state, 8 and 9 ring, 10 to 13 open-page table); 15 done; cleared by the run's closing reset
+     - 13:0 failed SRAMs found so far in the BIST run in progress (0 to 7 page state, 8 and 9 ring, 10 to 13 open-page table); 15 done; cleared by the run's closing reset, after the top has copied it to ``BIST_MEMORIES``
    * - 10
      - ``STASH_COUNT``
      - RO
@@ -515,7 +521,12 @@ write completes at once. A run proceeds as follows:
    keep coming until then. Releases that were accepted are dropped.
 #. Every slice runs March C- over its 14 SRAMs in five batches that keep each
    slice's SRAM power within 12 mW, about 10,240 cycles.
-#. ``BIST_STATUS`` takes the result, and ``IRQ_STATUS`` bit 8 is set.
+#. The top reads every slice's ``BIST_RESULT`` over the register links and
+   keeps bits 13:0 in that slice's ``BIST_MEMORIES``. The read ends 23 ``clk``
+   cycles after the last slice drops ``bist_busy``, or at most 42 when an APB
+   access to a slice register is in flight as it begins.
+#. ``BIST_STATUS`` and every ``BIST_MEMORIES`` take the result at one edge, and
+   ``IRQ_STATUS`` bit 8 is set.
 #. All traffic state of the core is reset, as by a core reset, apart from the
    core-side registers of the top. Slice registers return to their reset
    values. Every slice sweeps its memories and the ports reopen as after a
@@ -527,12 +538,25 @@ page-state SRAMs 0 to 3 (0 to 2,559), page-state SRAMs 4 to 7 (2,560 to
 (6,400 to 7,679) and both ring SRAMs (7,680 to 10,239). A slice sets a
 memory's bit in ``BIST_RESULT`` in the cycle after the read that finds the
 fault, and the bit stays set until the run's closing reset, which clears
-``BIST_RESULT`` with every other slice register. After the run,
-``BIST_STATUS`` names the failing slices only. To name a failing memory,
-software reads each slice's ``BIST_RESULT`` during the run. Once the closing
-reset has begun, such a read ends with ``apb_slverr``. A fault that is found
-late in the ring batch can be cleared before a read sees it, and is then seen
-only in ``BIST_STATUS``.
+``BIST_RESULT`` with every other slice register.
+
+After the run, software reads the failed memories of each slice from
+``BIST_MEMORIES``. A slice's bit in ``BIST_STATUS`` is set exactly when its
+``BIST_MEMORIES`` is not 0. Both hold until the end of the next run, which
+replaces them, or until a core reset, which clears them. An APB reset leaves
+them as they are, so an access that starts in the first ``pclk`` cycle after
+the APB reset reads the results of the last run. After a core reset, an access
+ends with ``apb_slverr`` while ``STATUS.core_busy`` is 1, and the first access
+served after that reads 0. Reading ``BIST_RESULT`` of a slice during the run
+still shows the memories found so far.
+
+An APB access to a slice register that has reached a slice before the read
+begins is served first, and the read waits for it. One that arrives later
+waits until the closing reset and then ends with ``apb_slverr``, and a write
+that ends this way has no effect. An access to a register of the top is served
+at once. The top takes for its own only the response to its own read. A
+response to an access that an APB reset abandoned is waited for, and then
+dropped.
 
 A BIST run ends every lease: egress must drop the cells it holds, as after a
 core reset. ``STATUS.bist_busy`` is 1 from the start until the ports reopen,
@@ -567,7 +591,13 @@ Requests that meet on one resource
    * - BIST start during traffic
      - ports close, outstanding requests are answered, then the run; all leases end
    * - BIST start during a run, or during reset or sweep
-     - ignored during a run; ``apb_slverr`` during reset or sweep
+     - ignored during a run, the reading of results included; ``apb_slverr`` during reset or sweep
+   * - APB access to a slice register while the top reads the results
+     - served first if it reached the slice before the read began; otherwise ``apb_slverr`` at the closing reset, and a write has no effect
+   * - APB reset while the top reads the results
+     - the results are gathered and kept as without the reset
+   * - core reset during a run, the reading of results included
+     - the run ends, ``BIST_STATUS`` and every ``BIST_MEMORIES`` read 0
    * - APB access during a core reset or sweep
      - APB registers are served; core-side registers answer ``apb_slverr`` at once
    * - APB access in flight at a reset of either side

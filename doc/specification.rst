@@ -347,6 +347,30 @@ has been answered, and resets all traffic state after the run, including the
 pool, the stashes, the buffers and every slice, before the sweep. A run ends
 every lease, as a core reset does.
 
+Results after a run
+^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 keeps each slice's failed memories after the run. Once every slice
+has dropped ``bist_busy``, the sequencer in ``bmu_top_bist`` holds off the
+register crossing's accesses to the slices (``gather_hold``), waits until no
+register access is in flight on any link, and sends one read of
+``BIST_RESULT`` on all eight links at once. It keeps bits 13:0 of each answer
+in ``BIST_MEMORIES``. At the edge of the last answer it loads ``BIST_STATUS``,
+raises the done event and asks for the closing reset, and the hold stays until
+that reset has begun. A flag for each link of an access in flight, cleared by
+a core or traffic reset, makes sure that a late answer to an access that an
+APB reset abandoned is never taken for the sequencer's own. A traffic reset
+drops every access on the links, so no answer can follow it. The read adds 23
+cycles to a run, 18 more when a register access is in flight.
+
+Two changes were weighed. Keeping ``BIST_RESULT`` in the slice through the
+closing reset needs either a new slice port or a second reset for the BIST
+unit's result register, so every slice instance, its views and the top's
+timing to it would change. Gathering at the top changes only top logic: the
+sequencer, the decode of the register crossing, one term of the APB decode and
+the link request multiplexer. The slices, the floorplan, the pins and the
+power grid stay as released, so the change is made at the top alone.
+
 Protocol models
 ---------------
 
