@@ -1,0 +1,81 @@
+# make -f eco/eco.mk TARGET, from the repository's root
+# release 1.1: the patched RTL and bench in a copy under build/eco, and the top's
+# functional ECO on the routed database of release 1.0
+
+include flow/top.mk
+
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_TOP := $(ECO_BUILD)/bmu
+RELEASED_ODB := $(FINAL_DIR)/bmu.odb
+RELEASED_SYNTH := $(TOP_BUILD)/synth/bmu.v
+
+.PHONY: eco-src eco-synth eco-edits eco-place eco-route eco-final eco-layout
+
+# patched copies of the RTL and the bench
+# a copy is replaced, and its stamp renewed, only when its content changes, so that a
+# new bench patch does not start synthesis and layout again
+eco-src: $(ECO_SRC)/rtl.stamp $(ECO_SRC)/tb.stamp
+
+$(ECO_SRC)/%.stamp: eco/%.patch $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO_SRC)/new
+	mkdir -p $(ECO_SRC)/new
+	cp -r $* $(ECO_SRC)/new/
+	cd $(ECO_SRC)/new && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/$<
+	if diff -r -q $(ECO_SRC)/new/$* $(ECO_SRC)/$* > /dev/null 2>&1; then \
+	  rm -rf $(ECO_SRC)/new; test -f $@ || touch $@; \
+	else \
+	  rm -rf $(ECO_SRC)/$*; mv $(ECO_SRC)/new/$* $(ECO_SRC)/$*; rm -rf $(ECO_SRC)/new; touch $@; \
+	fi
+
+# the patched RTL synthesized as the release was
+ECO_RTL = $(ECO_SRC)/rtl/bmu_pkg.sv $(filter-out $(ECO_SRC)/rtl/bmu_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+eco-synth: $(ECO_TOP)/synth/bmu.v
+
+$(ECO_TOP)/synth/bmu.v: $(ECO_SRC)/rtl.stamp tools/top_synth.tcl $(SDC_FILE) $(SLICE_LIB)
+	$(MAKE) -f flow/top.mk top-synth TOP_BUILD=$(ECO_TOP) TOP_RTL="$(ECO_RTL)"
+
+# registers whose next state changed, and the patched logic behind them
+ECO_LIBS := $(foreach kind,INVBUF_%_SS_nldm_220122 SIMPLE_%_SS_nldm_211120 AO_%_SS_nldm_211120 OA_%_SS_nldm_211120, \
+  $(foreach vt,$(VT_NAMES),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(kind)).lib.gz))
+
+eco-edits: $(ECO_TOP)/edits.tcl
+
+$(ECO_TOP)/edits.tcl: eco/eco_cones.py $(ECO_TOP)/synth/bmu.v $(RELEASED_SYNTH)
+	python3 eco/eco_cones.py --released $(RELEASED_SYNTH) --patched $(ECO_TOP)/synth/bmu.v \
+	  --lef $(SC_LEF) $(SLICE_LEF) --lib $(ECO_LIBS) --scan-flops "$(SCAN_FLOPS)" \
+	  --edits $@.new --report $(ECO_TOP)/cones.txt
+	mv $@.new $@
+
+# stages on the routed database of the release, each saved
+eco-place: $(ECO_TOP)/eco_place.odb
+
+$(ECO_TOP)/eco_place.odb: eco/eco_place.tcl $(ECO_TOP)/edits.tcl $(RELEASED_ODB)
+	RESULTS_DIR=$(ECO_TOP) INPUT_ODB=$(RELEASED_ODB) ECO_EDITS=$(ECO_TOP)/edits.tcl CORNERS="$(TIMING_CORNERS)" \
+	  $(call PNR_RUN,eco/eco_place.tcl,$(ECO_TOP)/eco_place.log)
+	cat $(ECO_TOP)/eco_place_first_summary.txt $(ECO_TOP)/eco_place_summary.txt
+
+eco-route: $(ECO_TOP)/eco_route.odb
+
+$(ECO_TOP)/eco_route.odb: eco/eco_route.tcl $(ECO_TOP)/eco_place.odb
+	RESULTS_DIR=$(ECO_TOP) INPUT_ODB=$(ECO_TOP)/eco_place.odb CORNERS="$(TIMING_CORNERS)" \
+	  $(call PNR_RUN,eco/eco_route.tcl,$(ECO_TOP)/eco_route.log)
+	cat $(ECO_TOP)/eco_route_summary.txt
+
+eco-final: $(ECO_TOP)/final/bmu.gds
+
+# fill, the final DEF and parasitics by the released final stage
+$(ECO_TOP)/final/bmu.def: flow/top_final.tcl flow/top_report.tcl $(ECO_TOP)/eco_route.odb
+	mkdir -p $(ECO_TOP)/final
+	RESULTS_DIR=$(ECO_TOP)/final INPUT_ODB=$(ECO_TOP)/eco_route.odb CORNERS="$(TIMING_CORNERS)" \
+	  $(call PNR_RUN,flow/top_final.tcl,$(ECO_TOP)/final/final.log)
+	cat $(ECO_TOP)/final/final_summary.txt
+
+$(ECO_TOP)/final/bmu.gds: $(ECO_TOP)/final/bmu.def scripts/top_gds.py $(SLICE_GDS)
+	python3 scripts/top_gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) \
+	  --gds $(CELL_GDS) $(SLICE_GDS) --out $@ > $(ECO_TOP)/final/gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/final/gds.log; exit 1; }
+	cat $(ECO_TOP)/final/gds.log
+
+eco-layout: $(ECO_TOP)/final/bmu.gds
