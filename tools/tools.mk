@@ -41,6 +41,11 @@ EQUIV_JOB = tools/eqcheck_job.sh
 EQUIV_RUN = ( cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 )
 EQUIV_VERDICT = grep -h 'Verdict' $(1)/eqcheck.out
 
+# one module from a reset, with registers free: a reference of the RTL against a netlist of a changed copy
+# $(call SYNTH_MODULE,top,libraries,netlist,sources) keeps each register's polarity, with no constraints
+SYNTH_MODULE = $(GATESYN) --top $(1) $(addprefix --lib ,$(2)) --threads 1 --same-polarity -o $(3) $(4)
+EQUIV_RESET_JOB = tools/eqcheck_reset_job.sh
+
 # netlist simulation
 # $(call SIM_COMPILE,top,file list,folder) builds folder/run, a two-state program
 # $(call SIM_FOUR_STATE,top,file list) runs from X
