@@ -7,10 +7,11 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci function bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test model early early-slice early-top signoff \
-  slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views top-synth top-place
+  slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views top-synth top-place \
+  mutant-equiv mutant-equiv-test
 
 # checks of every landing
-ci: function slice-place slice-check-test slice-equiv slice-equiv-test early
+ci: function mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
 
 # RTL, bench, coverage and mutants, judged by the sign-off command
 function:
@@ -27,6 +28,10 @@ model:
 
 # slice flow
 slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views:
+	$(MAKE) -f flow/flow.mk $@
+
+# the mutant that the sign-off command's prover clears only in some runs, proved alone
+mutant-equiv mutant-equiv-test:
 	$(MAKE) -f flow/flow.mk $@
 
 # top flow

@@ -311,6 +311,47 @@ slice-equiv-test: $(B)/6_place.v $(EQUIV)/reference.v
 	if [ $$status -ne 1 ]; then echo "the equivalence checker ended with $$status on a swapped gate, not with 1"; exit 1; fi
 	@echo "the equivalence check fails on a swapped gate, as it should"
 
+# a mutant that changes no output
+# The sign-off command allows the proof of a surviving mutant 20 s of processor time. Slice
+# mutant 95 (bit 2 of the send count's decrement inverted) needs 14 to 20 s, so it is replaced
+# as equivalent in some runs and counted as a survivor in others. These checks prove it from a
+# reset on the send module alone, at the slice's and the top's widths. The test inverts bit 0,
+# which halves each frame, and must see a difference.
+MUTANTS := $(B)/mutants
+MUTANT_WRAPPERS := tests/equiv/ctl_send_widths.sv
+MUTANT_WALL := 120
+mutant_flip = $(word 1,$(subst -, ,$(1)))
+mutant_top = $(word 2,$(subst -, ,$(1)))
+
+# a run is the flipped bits of the decrement and the wrapper, as 100-ctl_send_slice; its
+# status file holds the checker's exit code
+$(MUTANTS)/%/status: rtl/bmu_ctl_link_send.sv $(MUTANT_WRAPPERS) tools/tools.mk $(EQUIV_RESET_JOB)
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	sed 's/remaining <= remaining - 1.b1;/remaining <= (remaining - 1'"'"'b1) ^ 3'"'"'b$(call mutant_flip,$*);/' $< > $(@D)/mutant.sv
+	@! cmp -s $< $(@D)/mutant.sv || { echo "no mutant was planted in $(@D)/mutant.sv"; exit 1; }
+	$(call EQUIV_REFERENCE,$(call mutant_top,$*),$(CELL_LIBS),,$(@D)/in/reference.v,$< $(MUTANT_WRAPPERS)) \
+	  > $(@D)/reference.log 2>&1 || { tail -5 $(@D)/reference.log; exit 1; }
+	$(call SYNTH_MODULE,$(call mutant_top,$*),$(CELL_LIBS),$(@D)/in/netlist.v,$(@D)/mutant.sv $(MUTANT_WRAPPERS)) \
+	  > $(@D)/synthesis.log 2>&1 || { tail -5 $(@D)/synthesis.log; exit 1; }
+	$(EQUIV_RESET_JOB) $(call mutant_top,$*) clk rst=1 $(MUTANT_WALL) $(CELL_LIBS) > $(@D)/job.yaml
+	@$(call EQUIV_RUN,$(@D)); echo $$? > $@.new; $(call EQUIV_VERDICT,$(@D))
+	mv $@.new $@
+
+.PHONY: mutant-equiv mutant-equiv-test
+mutant-equiv: $(MUTANTS)/100-ctl_send_slice/status $(MUTANTS)/100-ctl_send_top/status
+	@for status in $^; do \
+	  code=$$(cat $$status); \
+	  if [ "$$code" != 0 ]; then echo "$$status: the checker ended with $$code, not with 0"; failed=1; fi; \
+	done; \
+	test -z "$$failed"
+	@echo "bit 2 of the send count's decrement changes no output at either width"
+
+mutant-equiv-test: $(MUTANTS)/001-ctl_send_slice/status
+	@code=$$(cat $<); \
+	if [ "$$code" != 1 ]; then echo "the checker ended with $$code on bit 0 of the decrement, not with 1"; exit 1; fi
+	@echo "the check finds bit 0 of the decrement different, as it should"
+
 # sign-off of timing and limits on the routed slice
 slice-signoff-timing: $(B)/final.def $(B)/final.gds
 	$(SIGNOFF) run signoff/bmu_slice.toml --only slack,electrical --out build/signoff/slice_timing
