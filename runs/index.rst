@@ -372,6 +372,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 
      - 
      - 
+   * - R34
+     - 4d2a592
+     - ``bmu_slice``
+     - mutant check twice: control draw 19 and 18 of 20, slice mutant 95 proved equivalent in one run and stopped at the prover's 20 s limit in the other
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -384,4 +395,5 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R19-top-ir.rst``, ``R20-own-checks.rst``, ``R21-top-signoff.rst``,
 ``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``,
 ``R26-bench-closure.rst``, ``R27-bist-netlist.rst``, ``R28-top-ir-spread.rst``,
-``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, and R32 in that of R29.
+``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``,
+``R34-mutant-repeat.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, and R32 in that of R29.
