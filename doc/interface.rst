@@ -241,6 +241,21 @@ share that slice's rate, and a port whose oldest request waits for its slice
 holds back its later requests (``alloc_req_ready`` falls when its two-entry
 buffer is full).
 
+The eight a cycle need the ports' oldest requests to name eight different
+homes in every cycle. A port that waits holds its request at its home, so
+under a full load a difference between the ports can last. Random requests at
+the full rate leave the ports' buffers with backlogs of different depth, and a
+slice whose stash runs empty while the first pages of many queues are opened
+falls a few cycles behind the others. In both cases two ports keep asking for
+one home in some cycles, and the rate can settle below the peak for as long as
+every port offers a request in every cycle. The bench has seen 6.4 requests a
+cycle after random traffic and 3.6 after an empty stash, with the releases
+held in the same way. The rate is not guaranteed in that state. Once every
+accepted request has been answered and every release taken, the ports start
+in step and the block takes eight requests and eight releases a cycle again.
+Restoring the peak without that drain needs spare capacity in the crossbars
+and is left to a later release.
+
 Page supply
 ~~~~~~~~~~~
 

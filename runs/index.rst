@@ -372,6 +372,18 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 
      - 
      - 
+   * - R33
+     - 4d2a592
+     - ``bmu``
+     - bench: after full-rate random traffic the hot-queue window takes 6.4 requests and 6.4 releases a cycle (crossbar heads out of step), and at contention seeds 6 and 8 a slice whose stash ran dry holds the block at 3.6; both as specified, the peak returns after a drain
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
    * - R34
      - 4d2a592
      - ``bmu_slice``
@@ -396,4 +408,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``,
 ``R26-bench-closure.rst``, ``R27-bist-netlist.rst``, ``R28-top-ir-spread.rst``,
 ``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``,
-``R34-mutant-repeat.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, and R32 in that of R29.
+``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, and R32 in that of R29.
