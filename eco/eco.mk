@@ -49,7 +49,9 @@ $(ECO_TOP)/edits.tcl: eco/eco_cones.py $(ECO_TOP)/synth/bmu.v $(RELEASED_SYNTH)
 	mv $@.new $@
 
 # stages on the routed database of the release, each saved
+# the fanout limit of the constraints, which new clock and scan enable loads must keep
 eco-place: $(ECO_TOP)/eco_place.odb
+export MAX_FANOUT := 32
 
 $(ECO_TOP)/eco_place.odb: eco/eco_place.tcl $(ECO_TOP)/edits.tcl $(RELEASED_ODB)
 	RESULTS_DIR=$(ECO_TOP) INPUT_ODB=$(RELEASED_ODB) ECO_EDITS=$(ECO_TOP)/edits.tcl CORNERS="$(TIMING_CORNERS)" \

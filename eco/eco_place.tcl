@@ -272,6 +272,13 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# a leaf of the clock tree or of the scan enable tree takes a new register only while it
+# stays two loads under the fanout limit
+proc loads {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+set fanout_room [expr {$::env(MAX_FANOUT) - 2}]
+
 set spliced 0
 foreach entry $eco_registers_added {
   lassign $entry name master peer data
@@ -285,6 +292,7 @@ foreach entry $eco_registers_added {
     if {[clock_root $clock] ne $root} continue
     set gap [distance $inst $flop]
     if {$best ne "" && $gap >= $best_distance} continue
+    if {[loads $clock] >= $fanout_room || [loads [[$flop findITerm SE] getNet]] >= $fanout_room} continue
     set scan_loads {}
     foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
       if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
