@@ -137,22 +137,22 @@ added the R4 cases. The bench runs named below are those of ``bmu_tb``.
      - serious
      - A read of a slice register that arrives while the top reads the BIST results waits behind the hold. The hold fell at the edge into the closing reset, the access went out one edge later into a link already in reset, and its flag of an access in flight stayed set, since only a core reset cleared it. The next BIST run then waited in the gathering for ever, with the ports closed. Software that polls ``BIST_RESULT`` during a run hit it every time.
      - A traffic reset clears the flags, since it drops every access on the links, and the hold stays until the closing reset has begun, so a held access is never sent into a link in reset.
-     - run ``bist`` (a slice read held by the gathering, then a second run that must end)
+     - run ``apb_reset`` (software polls a slice register through a run, one read aimed into the gathering, and the next run must end in the length of a clean run)
    * - R4-2
      - moderate
      - The interface said that a held access is then served or ends with ``apb_slverr``. It can only end with ``apb_slverr``, because the closing reset follows the gathering at once, and a held write is lost.
      - The interface says which accesses are served first (those that reached a slice before the read began) and that a later one ends with ``apb_slverr`` and has no effect.
-     - run ``bist``
+     - run ``apb_reset`` (slice reads aimed before and into the read of results, and a held write to ``INJECT``)
    * - R4-3
      - moderate
      - ``BIST_MEMORIES`` loaded at the edge of the answers and ``BIST_STATUS`` one edge later, so for one cycle a slice's fail bit disagreed with its ``BIST_MEMORIES``, against the statement that both take the result at one edge.
      - The sequencer leaves the gathering at the edge of the last answer, so both load together.
-     - run ``bist`` (fail bit against ``BIST_MEMORIES`` in every cycle)
+     - runs ``bist`` and ``apb_reset`` (fail bits against ``BIST_MEMORIES`` after every run)
    * - R4-4
      - low
      - The read's duration was given as about 22 cycles and at most 64, with neither the start nor the end named and the 64 not derived.
      - The interface gives 23 cycles from the last slice dropping ``bist_busy`` to the end of the read, and at most 42 with a slice-register access in flight: two sampling stages, one hold cycle, one wait cycle, 18 cycles of link round trip and one more for the in-flight access's 18.
-     - run ``bist``
+     - run ``apb_reset`` (every run's length from the ports closing to ``apb_irq``, exact for a clean run and at most 27 cycles longer with an access in flight)
    * - R4-5
      - moderate
      - The change came without a bench change: nothing read 0x060 to 0x07C, and the bench's address map would have flagged a correct answer there as an unlisted address.

@@ -386,15 +386,19 @@ PAHRUMP-BMU*, section Registers.
    such a read is repeated.
 #. Read ``BIST_STATUS`` (0x044). Bit 0 is set once the run has ended, and
    bits 15 to 8 hold one fail bit for each slice.
+#. Read ``BIST_MEMORIES`` (0x060 + 4 s) of each slice whose fail bit is set.
+   Bits 13 to 0 name its failed SRAMs, numbered as in ``BIST_RESULT``.
 #. Clear bit 8 of ``IRQ_STATUS`` by writing 1 to it.
 
 The run ends with a reset of all traffic state, and every slice register
-returns to its reset value, each slice's ``BIST_RESULT`` included. The result
-of a run therefore stands in ``BIST_STATUS``, which keeps it until the next
-core reset, and names the failing slices only. To name a failing memory, read
-each slice's ``BIST_RESULT`` between steps 3 and 4, while the run is in
-progress. Its bits gather the memories found faulty so far, and a read ends
-with ``apb_slverr`` once the closing reset has begun. *Interface of
+returns to its reset value, each slice's ``BIST_RESULT`` included. Before that
+reset the top reads every slice's ``BIST_RESULT`` and keeps it in
+``BIST_MEMORIES``, which with ``BIST_STATUS`` holds the result until the end
+of the next run or the next core reset. An APB reset leaves both. During the
+read, which ends 23 ``clk`` cycles after the last slice's batches, a slice
+register access that has not reached its slice waits and ends with
+``apb_slverr``. Release 1.0 had no ``BIST_MEMORIES``, and a failing memory
+could be named only by reading ``BIST_RESULT`` during the run. *Interface of
 PAHRUMP-BMU*, section Memory BIST, gives the batch order in cycles. A run takes about 10,240 ``clk`` cycles of March C- and the
 1,024 cycles of the sweep, and each slice's SRAM power stays within 12 mW
 throughout.

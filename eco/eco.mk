@@ -81,3 +81,17 @@ $(ECO_TOP)/final/bmu.gds: $(ECO_TOP)/final/bmu.def scripts/top_gds.py $(SLICE_GD
 	cat $(ECO_TOP)/final/gds.log
 
 eco-layout: $(ECO_TOP)/final/bmu.gds
+
+# views and hand-off constraints of the patched top, by the release's own rules on the
+# ECO's final layout, which make takes as it stands
+ECO_TOP_FLOW = $(MAKE) -f flow/top.mk TOP_BUILD=$(ECO_TOP) -o $(ECO_TOP)/final/bmu.def -o $(ECO_TOP)/final/bmu.gds
+
+.PHONY: eco-views eco-handoff-sdc eco-handoff-sdc-check
+eco-views: $(ECO_TOP)/final/bmu.gds
+	$(ECO_TOP_FLOW) top-views
+
+eco-handoff-sdc: $(ECO_TOP)/final/bmu.gds
+	$(ECO_TOP_FLOW) top-handoff-sdc
+
+eco-handoff-sdc-check: $(ECO_TOP)/final/bmu.gds
+	$(ECO_TOP_FLOW) top-handoff-sdc-check
