@@ -41,8 +41,9 @@ XCHECK_TOP_FILES := $(MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) tests/sim/xcheck_t
 
 # Without the routed top, the BIST run takes the top's RTL, and its result says so.
 BIST_TOP := $(if $(wildcard $(TOP_NETLIST)),netlist,rtl)
-BIST_FILES_netlist := $(MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) tests/sim/bist_top.sv
-BIST_FILES_rtl := $(MODELS) $(TOP_RTL) $(SLICE_NETLIST) tests/sim/bist_top.sv
+BIST_BENCH := tests/sim/bist_top.sv
+BIST_FILES_netlist := $(MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) $(BIST_BENCH)
+BIST_FILES_rtl := $(MODELS) $(TOP_RTL) $(SLICE_NETLIST) $(BIST_BENCH)
 BIST_FILES := $(BIST_FILES_$(BIST_TOP))
 BIST_SEED := 1
 BIST_RESULTS := $(S)/bist_results.txt
@@ -299,7 +300,7 @@ sim-bist-planted-test: $(S)/bist_plant/obj/run $(S)/bist/obj/run
 # the clean and planted runs in one file for the hand-off
 sim-bist-results: sim-bist-netlist sim-bist-planted
 	python3 scripts/sim_bist_results.py $(if $(filter netlist,$(BIST_TOP)),--netlist $(TOP_NETLIST),--top-rtl) \
-	  --netlist $(SLICE_NETLIST) --bench tests/sim/bist_top.sv --seed $(BIST_SEED) \
+	  --netlist $(SLICE_NETLIST) --bench $(BIST_BENCH) --seed $(BIST_SEED) \
 	  --run clean four-state $(S)/bist/four_state.log $(S)/bist/files.f \
 	  --run clean two-state $(S)/bist/two_state.log $(S)/bist/files.f \
 	  $(foreach plant,$(PLANTS),--run $(plant) two-state $(S)/bist_plant/$(plant).log $(S)/bist_plant/files.f) \
@@ -308,7 +309,7 @@ sim-bist-results: sim-bist-netlist sim-bist-planted
 
 # the gathering refuses a run whose bench found a fault it did not expect
 sim-bist-results-test: sim-bist-planted-test
-	@status=0; python3 scripts/sim_bist_results.py --netlist $(SLICE_NETLIST) --bench tests/sim/bist_top.sv \
+	@status=0; python3 scripts/sim_bist_results.py --netlist $(SLICE_NETLIST) --bench $(BIST_BENCH) \
 	  --seed $(BIST_SEED) --run unexpected two-state $(S)/bist_plant_test/unexpected.log $(S)/bist_plant/files.f \
 	  -o $(S)/bist_plant_test/results.txt > $(S)/bist_plant_test/results.log 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q -E '$(RESULTS_REFUSED)' $(S)/bist_plant_test/results.log \

@@ -19,6 +19,11 @@ PATTERNS = {
     "slice": re.compile(r"^bist: slice (\d) BIST_RESULT ([0-9a-f]{8}) in the March \((\d+) reads\), "
                         r"([0-9a-f]{8}) after the run: (.+)$"),
     "march_end": re.compile(r"^bist: BIST_RESULT read in the March until ([\d.]+) us$"),
+    "memories": re.compile(r"^bist: slice (\d) BIST_MEMORIES ([0-9a-f]{8}) at done, ([0-9a-f]{8}) after the reopened "
+                           r"ports, BIST_RESULT ([0-9a-f]{8}) after the run: (.+)$"),
+    "memories_read": re.compile(r"^bist: BIST_MEMORIES read at ([\d.]+) us and at ([\d.]+) us$"),
+    "interrupt": re.compile(r"^bist: done interrupt at ([\d.]+) us, ([\d.]+) us after the start$"),
+    "status_reopened": re.compile(r"^bist: BIST_STATUS ([0-9a-f]{8}) after the reopened ports$"),
     "irq": re.compile(r"^bist: IRQ_STATUS ([0-9a-f]{8}), apb_irq ([01xz])$"),
     "pass": re.compile(r"^bist: PASS at ([\d.]+) us, ([\d.]+) us from the start to the reopened ports$"),
     "fail": re.compile(r"^bist FAIL (.+)$"),
@@ -50,7 +55,7 @@ def read_files(run, path, netlists):
 
 
 def read_run(label, simulation, path, files, netlists):
-    run = {"label": label, "simulation": simulation, "log": path, "faults": [], "slices": {},
+    run = {"label": label, "simulation": simulation, "log": path, "faults": [], "slices": {}, "memories": {},
            "failures": [], "problems": []}
     read_files(run, files, netlists)
     if not os.path.isfile(path):
@@ -71,6 +76,8 @@ def read_run(label, simulation, path, files, netlists):
                 run["faults"].append(match.groups())
             elif name == "slice":
                 run["slices"][int(match.group(1))] = match.groups()[1:]
+            elif name == "memories":
+                run["memories"][int(match.group(1))] = match.groups()[1:]
             elif name == "fail":
                 run["failures"].append(match.group(1))
             elif name != "step":
@@ -81,15 +88,20 @@ def read_run(label, simulation, path, files, netlists):
 
 def judge(run):
     problems = run["problems"]
-    for name in ("expected", "status", "fail_bits", "march_end", "irq", "pass", "exit"):
+    # a bench that reads BIST_MEMORIES after the run in place of BIST_RESULT in the March
+    after_run = bool(run["memories"]) and not run["slices"]
+    required = ("interrupt", "memories_read", "status_reopened") if after_run else ("march_end",)
+    for name in ("expected", "status", "fail_bits") + required + ("irq", "pass", "exit"):
         if name not in run:
             problems.append(f"no {name.replace('_', ' ')} line")
     if "exit" in run and run["exit"][0] != "0":
         problems.append(f"the simulator ended with {run['exit'][0]}")
     problems.extend(f"the bench found: {failure}" for failure in run["failures"])
-    missing = sorted(set(range(SLICES)) - set(run["slices"]))
+    missing = sorted(set(range(SLICES)) - set(run["memories"] if after_run else run["slices"]))
     if missing:
-        problems.append(f"no BIST_RESULT line for slices {missing}")
+        problems.append(f"no {'BIST_MEMORIES' if after_run else 'BIST_RESULT'} line for slices {missing}")
+    if after_run:
+        judge_memories(run)
 
     # the log's own expectation, held against the planted fault and every slice's memories
     if "expected" not in run:
@@ -101,10 +113,23 @@ def judge(run):
         return
     if len(run["faults"]) != (1 if failing else 0):
         problems.append(f"{len(run['faults'])} faults planted, expected {expected}")
-    for slice_index, (_, _, _, memories) in run["slices"].items():
+    for slice_index, (*_, memories) in list(run["slices"].items()) + list(run["memories"].items()):
         wanted = f"failed {failing.group(2)}" if failing and int(failing.group(1)) == slice_index else "clean"
         if memories != wanted:
             problems.append(f"slice {slice_index}: {memories}, expected {wanted}")
+
+
+def judge_memories(run):
+    problems = run["problems"]
+    if "status" in run and "status_reopened" in run and run["status_reopened"][0] != run["status"][0]:
+        problems.append(f"BIST_STATUS {run['status_reopened'][0]} after the reopened ports, {run['status'][0]} at done")
+    for slice_index, (at_done, reopened, _, _) in run["memories"].items():
+        if reopened != at_done:
+            problems.append(f"slice {slice_index}: BIST_MEMORIES {reopened} after the reopened ports, {at_done} at done")
+        if "fail_bits" in run:
+            fail_bit = run["fail_bits"][0][SLICES - 1 - slice_index]
+            if (fail_bit == "1") != (int(at_done, 16) != 0):
+                problems.append(f"slice {slice_index}: fail bit {fail_bit} with BIST_MEMORIES {at_done}")
 
 
 def describe(run):
@@ -123,6 +148,10 @@ def describe(run):
     if "status" in run and "fail_bits" in run:
         lines.append(f"  BIST_STATUS  {run['status'][0]}, done {run['status'][2]} us after the start, "
                      f"fail bits of slices 7 to 0 {run['fail_bits'][0]}")
+    if "interrupt" in run:
+        lines.append(f"  apb_irq      {run['interrupt'][1]} us after the start")
+    if "status_reopened" in run:
+        lines.append(f"  BIST_STATUS  {run['status_reopened'][0]} after the reopened ports")
     if "irq" in run:
         lines.append(f"  IRQ_STATUS   {run['irq'][0]}, apb_irq {run['irq'][1]}")
     if "pass" in run and "exit" in run:
@@ -134,6 +163,14 @@ def describe(run):
         for slice_index in sorted(run["slices"]):
             in_march, reads, after, memories = run["slices"][slice_index]
             lines.append(f"    slice {slice_index}  {in_march}  {after}  {memories} ({reads} reads)")
+    if run["memories"]:
+        read_at = run.get("memories_read", ("?", "?"))
+        lines.append(f"  BIST_MEMORIES  read at done ({read_at[0]} us) and after the reopened ports ({read_at[1]} us), "
+                     "with BIST_RESULT after the run")
+        lines.append("    slice    done      reopened  result    memories")
+        for slice_index in sorted(run["memories"]):
+            at_done, reopened, result, memories = run["memories"][slice_index]
+            lines.append(f"    slice {slice_index}  {at_done}  {reopened}  {result}  {memories}")
     for problem in run["problems"]:
         lines.append(f"  problem      {problem}")
     return lines
