@@ -73,6 +73,11 @@ own-checks: layout
 	$(MAKE) batch-power batch-power-test
 	$(MAKE) handoff-sdc-check handoff-sdc-check-test
 
+# the same checks of the top on the ECO's layout of release 1.1, with the released slice
+.PHONY: eco-own-checks
+eco-own-checks:
+	$(MAKE) -f eco/checks.mk eco-own-checks
+
 # pictures of both routed levels for the documents
 .PHONY: pictures
 pictures: layout
