@@ -13,9 +13,12 @@ SIGNOFF_OUT := build/signoff
 # checks of every landing
 ci: function mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
 
-# RTL, bench, coverage and mutants, judged by the sign-off command
+# RTL, bench, coverage and mutants, judged by the sign-off command: release 1.1's patched
+# copy in full, and the lock of release 1.0, whose function checks ran at its release
 function:
-	$(SIGNOFF) run signoff/bmu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bmu.toml --only lock --out $(SIGNOFF_OUT)/function-release -j $(SIGNOFF_CORES)
+	$(MAKE) -f eco/eco.mk eco-src
+	$(SIGNOFF) run signoff/bmu_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
 
 # bench runs of our own, in Verilator and in the event-driven simulator, the test-mode
 # bench, and the failure tests of the SRAM batch check and the test-mode bench
@@ -48,21 +51,28 @@ early-slice: slice-place
 early-top: slice-views top-synth
 	$(SIGNOFF) run signoff/bmu.toml --early build/bmu/synth/bmu.v --out $(SIGNOFF_OUT)/early-bmu -j $(SIGNOFF_CORES)
 
-# whole sign-off of every level, with the project's own checks beside it;
-# make -k signoff runs every part and reports each failure
-.PHONY: layout signoff signoff-slice signoff-top own-checks handoff
+# whole sign-off of every level, with the project's own checks beside it, for release 1.0
+# and for the ECO of release 1.1 on its routed top; make -k signoff runs every part and
+# reports each failure
+.PHONY: layout eco-layout signoff signoff-slice signoff-top signoff-eco own-checks eco-own-checks handoff
 
 layout:
 	$(MAKE) -f flow/flow.mk slice-all
 	$(MAKE) -f flow/top.mk top-final top-views
 
-signoff: signoff-slice signoff-top own-checks
+eco-layout: layout
+	$(MAKE) -f eco/eco.mk eco-src eco-layout
+
+signoff: signoff-slice signoff-top signoff-eco own-checks eco-own-checks
 
 signoff-slice: layout
 	$(SIGNOFF) run signoff/bmu_slice.toml -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-slice
 	$(SIGNOFF) run signoff/bmu.toml -j $(SIGNOFF_CORES)
+
+signoff-eco: signoff-slice eco-layout
+	$(SIGNOFF) run signoff/bmu_eco.toml -j $(SIGNOFF_CORES)
 
 own-checks: layout
 	$(MAKE) -f flow/flow.mk slice-check slice-equiv-final
@@ -73,9 +83,10 @@ own-checks: layout
 	$(MAKE) batch-power batch-power-test
 	$(MAKE) handoff-sdc-check handoff-sdc-check-test
 
-# the same checks of the top on the ECO's layout of release 1.1, with the released slice
+# the same checks of the top on the ECO's layout of release 1.1, with the released slice,
+# whose power in shift and BIST comes from the release's own checks
 .PHONY: eco-own-checks
-eco-own-checks:
+eco-own-checks: eco-layout own-checks
 	$(MAKE) -f eco/checks.mk eco-own-checks
 
 # pictures of both routed levels for the documents
@@ -86,25 +97,27 @@ pictures: layout
 	cp build/bmu_slice/final.png doc/images/bmu_slice.png
 	cp build/bmu/final/small/bmu.png doc/images/bmu.png
 
-# hand-off views of both levels, and the BIST results on their netlists; the chain
-# definitions go only after both levels' shift simulations have read them
+# hand-off views of release 1.1: the released slice and the top of the ECO, with the chain
+# definitions and the BIST results of its own checks, which pass only after the shift
+# simulations have read the chain files
 HANDOFF := build/handoff
-HANDOFF_SDCS := $(foreach mode,func bist shift capture,build/bmu_slice/handoff/bmu_slice_$(mode).sdc build/bmu/handoff/bmu_$(mode).sdc)
+ECO_TOP_BUILD := build/eco/bmu
 
-handoff: layout
-	$(MAKE) handoff-sdc-check
+handoff: eco-own-checks
+	$(MAKE) -f flow/flow.mk slice-handoff-sdc-check
+	$(MAKE) -f eco/eco.mk eco-views
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp build/bmu_slice/final.gds $(HANDOFF)/bmu_slice.gds
 	cp build/bmu_slice/final.v $(HANDOFF)/bmu_slice.v
 	cp build/bmu_slice/final.spef $(HANDOFF)/bmu_slice.spef
 	cp build/bmu_slice/views/bmu_slice.lef build/bmu_slice/views/bmu_slice_slow.lib build/bmu_slice/views/bmu_slice_fast.lib build/bmu_slice/views/bmu_slice_typical.lib $(HANDOFF)/
-	cp $(HANDOFF_SDCS) $(HANDOFF)/
-	cp build/bmu/final/bmu.gds build/bmu/final/bmu.v build/bmu/final/bmu.spef $(HANDOFF)/
-	cp build/bmu/views/bmu.lef build/bmu/views/bmu_slow.lib build/bmu/views/bmu_fast.lib $(HANDOFF)/
-	$(MAKE) -f flow/sim.mk scan-definitions sim-scan-slice sim-scan-top
-	cp build/scan/bmu_slice_scan_chains.txt build/scan/bmu_scan_chains.txt $(HANDOFF)/
-	$(MAKE) -f flow/sim.mk sim-bist-results
-	cp build/sim/bist_results.txt $(HANDOFF)/bist_results.txt
+	cp $(foreach mode,func bist shift capture,build/bmu_slice/handoff/bmu_slice_$(mode).sdc $(ECO_TOP_BUILD)/handoff/bmu_$(mode).sdc) $(HANDOFF)/
+	cp $(ECO_TOP_BUILD)/final/bmu.gds $(ECO_TOP_BUILD)/final/bmu.v $(ECO_TOP_BUILD)/final/bmu.spef $(HANDOFF)/
+	cp $(ECO_TOP_BUILD)/views/bmu.lef $(ECO_TOP_BUILD)/views/bmu_slow.lib $(ECO_TOP_BUILD)/views/bmu_fast.lib $(HANDOFF)/
+	cp build/eco/scan/bmu_slice_scan_chains.txt build/eco/scan/bmu_scan_chains.txt $(HANDOFF)/
+	cp build/eco/sim/bist_results.txt $(HANDOFF)/bist_results.txt
+	ls $(HANDOFF) | wc -l
 
 # hand-off constraints of both levels in every mode, read back against the project's own
 .PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-test

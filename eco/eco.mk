@@ -95,3 +95,12 @@ eco-handoff-sdc: $(ECO_TOP)/final/bmu.gds
 
 eco-handoff-sdc-check: $(ECO_TOP)/final/bmu.gds
 	$(ECO_TOP_FLOW) top-handoff-sdc-check
+
+# picture of the patched top at the documents' size
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/final/small/bmu.png
+
+$(ECO_TOP)/final/small/bmu.png: $(ECO_TOP)/final/bmu.def scripts/top_picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	  $(call OPENROAD_RUN,scripts/top_picture.tcl,$(@D)/picture.log)
