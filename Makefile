@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci function bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test model early early-slice early-top signoff \
   slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views top-synth top-place \
-  mutant-equiv mutant-equiv-test
+  mutant-equiv mutant-equiv-test early-eco
 
 # checks of every landing
 ci: function mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
@@ -42,7 +42,7 @@ top-synth top-place:
 	$(MAKE) -f flow/top.mk $@
 
 # constraints and taps before routing, on each level
-early: early-slice early-top
+early: early-slice early-top early-eco
 
 early-slice: slice-place
 	$(SIGNOFF) run signoff/bmu_slice.toml --early build/bmu_slice/placed.def --out $(SIGNOFF_OUT)/early-bmu_slice -j $(SIGNOFF_CORES)
@@ -50,6 +50,11 @@ early-slice: slice-place
 # the top's early run times the paths into the slices on the routed slice's views
 early-top: slice-views top-synth
 	$(SIGNOFF) run signoff/bmu.toml --early build/bmu/synth/bmu.v --out $(SIGNOFF_OUT)/early-bmu -j $(SIGNOFF_CORES)
+
+# release 1.1's top, on the synthesis of its patched RTL
+early-eco: slice-views
+	$(MAKE) -f eco/eco.mk eco-synth
+	$(SIGNOFF) run signoff/bmu_eco.toml --early build/eco/bmu/synth/bmu.v --out $(SIGNOFF_OUT)/early-bmu_eco -j $(SIGNOFF_CORES)
 
 # whole sign-off of every level, with the project's own checks beside it, for release 1.0
 # and for the ECO of release 1.1 on its routed top; make -k signoff runs every part and
