@@ -94,13 +94,14 @@ own-checks: layout
 eco-own-checks: eco-layout own-checks
 	$(MAKE) -f eco/checks.mk eco-own-checks
 
-# pictures of both routed levels for the documents
+# pictures of both routed levels for the documents, the top's of release 1.1
 .PHONY: pictures
-pictures: layout
+pictures: eco-layout
 	$(MAKE) -f flow/flow.mk slice-picture
 	$(MAKE) -f flow/top.mk top-final-picture
+	$(MAKE) -f eco/eco.mk eco-picture
 	cp build/bmu_slice/final.png doc/images/bmu_slice.png
-	cp build/bmu/final/small/bmu.png doc/images/bmu.png
+	cp build/eco/bmu/final/small/bmu.png doc/images/bmu.png
 
 # hand-off views of release 1.1: the released slice and the top of the ECO, with the chain
 # definitions and the BIST results of its own checks, which pass only after the shift
