@@ -92,7 +92,27 @@
      if (word >= 12'h100 && word < 12'h300) begin
        case (int'(word[5:2]))
          SR_INJECT: return 32'h0000_0007;
-@@ -1347,7 +1390,7 @@
+@@ -1130,11 +1173,18 @@
+       check_pages(what);
+     endtask
+ 
++    // the ready outputs are low a quarter cycle after the second edge
+     task core_reset(int cycles);
+       @(negedge clk);
+       #(clk_period * 0.3);
+       rst_n = 1'b0;
+-      #(clk_period * cycles);
++      repeat (2) @(posedge clk);
++      #(clk_period / 4.0);
++      if (alloc_req_ready !== 8'h00 || rel_ready !== 8'h00) begin
++        bench_fail($sformatf("ready outputs after the second edge of a core reset: alloc_req_ready %b rel_ready %b",
++                             alloc_req_ready, rel_ready));
++      end
++      #(clk_period * (cycles - 1.45));
+       rst_n = 1'b1;
+       settings.resets_done++;
+     endtask
+@@ -1347,7 +1397,7 @@
        drain_and_check("after partial closes");
      endtask
  
@@ -101,7 +121,7 @@
        bench_response_t response;
        realtime start_ns;
        realtime end_ns;
-@@ -1408,13 +1451,90 @@
+@@ -1408,13 +1458,90 @@
        settings.workload_close_percent = 2;
        settings.ingress_mode = INGRESS_WORKLOAD;
        tick(300);
@@ -192,7 +212,42 @@
      task exhaust_home(int home, int limit, logic [7:0] held = 8'h00);
        int ring;
  
-@@ -2504,6 +2624,559 @@
+@@ -2086,6 +2213,9 @@
+       logic [13:0] pages[HOMES];
+       logic [13:0] page;
+       logic [11:0] queue;
++      logic [31:0] data;
++      bit slverr;
++      int waits;
+ 
+       apb_write_reg(REG_IRQ_ENABLE, 32'h0FF);
+       for (int home = 0; home < HOMES; home++) begin
+@@ -2104,6 +2234,24 @@
+         expect_slice(slice, SR_ERR_RELEASE, 2, "ERR_RELEASE after two release errors");
+       end
+       check_irq(9'h0FF, "two release errors in every slice");
++
++      // writes to every other class of address leave IRQ_STATUS and IRQ_ENABLE alone
++      apb_write_reg(REG_IRQ_ENABLE, 32'h0FF);
++      apb_write_reg(REG_ID, 32'h0000_01FF);
++      apb_write_reg(REG_STATUS, 32'h0000_01FF);
++      apb_write_reg(slice_reg(2, SR_STASH_COUNT), 32'h0000_01FF);
++      apb_write_reg(slice_reg(5, 11), 32'h0);
++      apb_raw(1, 12'h088, 32'h0000_01FF, data, slverr, waits);
++      apb_raw(1, 12'h04C, 32'h0, data, slverr, waits);
++      apb_write_reg(bist_memories_reg(2), 32'h0000_01FF);
++      apb_write_reg(REG_BIST_STATUS, 32'h0000_01FF);
++      apb_raw(1, 12'h30C, 32'h0, data, slverr, waits);
++      check_irq(9'h0FF, "writes to other registers");
++      expect_reg(REG_IRQ_ENABLE, 32'h0FF, "IRQ_ENABLE after writes to other registers");
++
++      // write 1 to clear, one group of bits at a time
++      apb_write_reg(REG_IRQ_STATUS, 32'h00F);
++      check_irq(9'h0F0, "IRQ_STATUS bits 3 to 0 cleared");
+       apb_write_reg(REG_IRQ_STATUS, 32'h0FF);
+       for (int home = 0; home < HOMES; home++) begin
+         release_copies(home, pages[home], 0, 1);
+@@ -2504,6 +2652,607 @@
        drain_and_check("after the directed cases");
      endtask
  
@@ -213,6 +268,7 @@
 +    int held_lead;
 +    longint held_setup;
 +    int flight_lead;
++    int sweep_outcome;
 +
 +    function void clear_results();
 +      for (int slice = 0; slice < HOMES; slice++) begin
@@ -537,6 +593,7 @@
 +
 +      // the next run, with nothing at its end
 +      arm(5, INJ_RING, 8);
++      arm(7, INJ_OPEN_PAGE, 10);
 +      start_results_run("the run after the polled run");
 +      wait_run_end("the run after the polled run", clean_run_cycles);
 +      check_run_cycles(0, 0, "the run after the polled run");
@@ -577,10 +634,11 @@
 +    // delays nothing, served in flight as the gathering begins it delays the end, and held
 +    // by the gathering it ends with slverr at the closing reset. Later than that the core is
 +    // busy and it ends with slverr at once.
-+    task slice_access_at(int lead, bit write);
++    task slice_access_at(int lead, bit write, bit sweep = 0);
 +      logic [31:0] data;
 +      bit slverr;
 +      int waits;
++      int outcome;
 +      string what;
 +
 +      what = $sformatf("BIST_RESULT read %0d cycles before the end", lead);
@@ -606,6 +664,16 @@
 +          held_setup = apb_setup_edge - run_start_edge;
 +        end
 +      end
++
++      // a later access never does better than an earlier one: served before the gathering,
++      // in flight as it begins, held, and refused at once
++      outcome = !slverr ? (run_cycles > clean_run_cycles ? 1 : 0) : (waits != 0 ? 2 : 3);
++      if (sweep && outcome < sweep_outcome) begin
++        bench_fail($sformatf("%s: outcome %0d after outcome %0d at a greater lead", what, outcome,
++                             sweep_outcome));
++      end
++      if (sweep) sweep_outcome = outcome;
++
 +      wait_bist_end();
 +      take_results();
 +      expect_results($sformatf("after a %s", what));
@@ -642,7 +710,8 @@
 +      // slice accesses swept across the end of a run
 +      held_lead = 0;
 +      flight_lead = 0;
-+      for (int lead = SWEEP_LEAD_FIRST; lead >= SWEEP_LEAD_LAST; lead -= 8) slice_access_at(lead, 0);
++      sweep_outcome = 0;
++      for (int lead = SWEEP_LEAD_FIRST; lead >= SWEEP_LEAD_LAST; lead -= 8) slice_access_at(lead, 0, 1);
 +      if (held_lead == 0) bench_fail("no slice read of the sweep was held by the gathering");
 +      if (flight_lead == 0) bench_fail("no slice read of the sweep was in flight as the gathering began");
 +      $display("slice reads held from %0d cycles before the end (setup %0d cycles after the ports closed), in flight at the gathering from %0d",
@@ -744,6 +813,40 @@
 +      take_results();
 +      expect_results("after a top read in the gathering");
 +
++      // A read of slice 3 just before the start leaves a response on its link that differs
++      // from the held results, and BIST_MEMORIES of slice 3 is read a pclk cycle later than
++      // the read above, while the top collects the responses.
++      arm(3, INJ_RING, 8);
++      read_slice(3, SR_RING_COUNT, waits);
++      start_results_run("the run with a late top read in the gathering");
++      wait_lead(held_lead - 8);
++      apb_raw(0, bist_memories_reg(3), '0, data, slverr, waits);
++      if (slverr || data != 32'(held_memories[3])) begin
++        bench_fail($sformatf("BIST_MEMORIES of slice 3 read late in the gathering: rdata %h slverr %0d, expected %h",
++                             data, slverr, held_memories[3]));
++      end
++      wait_run_end("the run with a late top read in the gathering", clean_run_cycles);
++      check_run_cycles(0, 0, "the run with a late top read in the gathering");
++      wait_bist_end();
++      take_results();
++      expect_results("after a late top read in the gathering");
++
++      // The last slice read of the sweep that was served in flight reaches the slice after
++      // every slice has ended its run, so BIST_RESULT shows done.
++      arm(0, INJ_PAGE_STATE, 0);
++      start_results_run("the run with slice 0 read in flight");
++      wait_lead(flight_lead);
++      apb_raw(0, slice_reg(0, SR_BIST_RESULT), '0, data, slverr, waits);
++      if (slverr || data != {16'h0, 2'b10, planned_memories[0]}) begin
++        bench_fail($sformatf("slice 0 BIST_RESULT read in flight at the gathering: rdata %h slverr %0d, expected %h",
++                             data, slverr, {16'h0, 2'b10, planned_memories[0]}));
++      end
++      wait_run_end("the run with slice 0 read in flight", clean_run_cycles + RUN_DELAY_LIMIT);
++      check_run_cycles(1, RUN_DELAY_LIMIT, "the run with slice 0 read in flight");
++      wait_bist_end();
++      take_results();
++      expect_results("after slice 0 read in flight");
++
 +      random_traffic(35, 80);
 +      tick(300);
 +      drain_and_check("after the results runs");
@@ -752,7 +855,7 @@
    endclass
  
    bench_runs runs;
-@@ -2576,6 +3249,8 @@
+@@ -2576,6 +3325,8 @@
      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
      void'(rand32());
      watchdog_edges = test_name == "ecc" ? 80000 : test_name inside {"bist", "exhaust"} ? 60000 : 24000;
@@ -761,7 +864,7 @@
      $display("test %s seed %0d clk %.3f ns", test_name, seed, clk_period);
  
      runs = new();
-@@ -2584,12 +3259,26 @@
+@@ -2584,12 +3335,26 @@
        "workload": runs.run_workload();
        "random": runs.run_random();
        "partial_close": runs.run_partial_close();
@@ -812,3 +915,55 @@
    function automatic int page_home(logic [13:0] page);
      return int'(page[13:11]);
    endfunction
+--- a/tb/bmu_test_mode_tb.sv
++++ b/tb/bmu_test_mode_tb.sv
+@@ -27,6 +27,9 @@
+   logic [47:0] alloc_rsp_tag;
+   logic [15:0] alloc_rsp_status;
+   logic [7:0] rel_ready;
++  logic apb_sel = 1'b0;
++  logic apb_enable = 1'b0;
++  logic [11:0] apb_addr = '0;
+   logic [31:0] apb_rdata;
+   logic apb_ready;
+   logic apb_slverr;
+@@ -61,10 +64,10 @@
+     .rel_page         (112'h0),
+     .rel_cell         (32'h0),
+     .rel_ready        (rel_ready),
+-    .apb_sel          (1'b0),
+-    .apb_enable       (1'b0),
++    .apb_sel          (apb_sel),
++    .apb_enable       (apb_enable),
+     .apb_write        (1'b0),
+-    .apb_addr         (12'h000),
++    .apb_addr         (apb_addr),
+     .apb_wdata        (32'h0),
+     .apb_rdata        (apb_rdata),
+     .apb_ready        (apb_ready),
+@@ -193,6 +196,25 @@
+     rst_n = 1'b1;
+     expect_ports(8'h00, "rst_n high again after two scan_clk0 edges");
+ 
++    // the APB registers take scan_clk0 in place of pclk
++    apb_sel = 1'b1;
++    apb_addr = REG_ID;
++    pulse(CLOCK_PCLK, 2);
++    #0.5;
++    if (apb_ready !== 1'b0) fail("apb_ready rose on pclk edges in test mode");
++    pulse(0);
++    #0.5;
++    if (apb_ready !== 1'b1 || apb_slverr !== 1'b0 || apb_rdata !== ID_VALUE) begin
++      fail($sformatf("ID read on scan_clk0: apb_ready %b apb_slverr %b apb_rdata %h", apb_ready,
++                     apb_slverr, apb_rdata));
++    end
++    apb_enable = 1'b1;
++    pulse(0);
++    apb_sel = 1'b0;
++    apb_enable = 1'b0;
++    #0.5;
++    if (apb_ready !== 1'b0) fail("apb_ready still high after the ID read on scan_clk0");
++
+     $display("BENCH PASS");
+     $finish;
+   end
