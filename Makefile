@@ -14,9 +14,10 @@ SIGNOFF_OUT := build/signoff
 ci: function mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
 
 # RTL, bench, coverage and mutants, judged by the sign-off command: release 1.1's patched
-# copy in full, and the lock of release 1.0, whose function checks ran at its release
+# copy in full, and the lock and design of release 1.0, whose other function checks ran at
+# its release
 function:
-	$(SIGNOFF) run signoff/bmu.toml --only lock --out $(SIGNOFF_OUT)/function-release -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bmu.toml --only lock,design --out $(SIGNOFF_OUT)/function-release -j $(SIGNOFF_CORES)
 	$(MAKE) -f eco/eco.mk eco-src
 	$(SIGNOFF) run signoff/bmu_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
 
