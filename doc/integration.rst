@@ -12,8 +12,9 @@ that gave it, as recorded in *Runs*.
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels from the routed build into
-``build/handoff``. The chip places and routes ``bmu`` by its LEF and Liberty.
+``make handoff`` copies the views of release 1.1 into ``build/handoff``: the
+top's from its ECO layout and the slice's as released in 1.0, since the ECO
+leaves the slice, the outline, the pins and the supply grid as they were. The chip places and routes ``bmu`` by its LEF and Liberty.
 The slice's views are needed only where the chip reads the block flat, as
 for flat timing, since the top's GDS already holds the slices' layouts.
 
@@ -275,12 +276,19 @@ flip-flops is odd. The latches do not invert.
 =========  =============  ===============  ==========  =======  =========
 Chains     Top segment    Slice segment    Flip-flops  Latches  Inverting
 =========  =============  ===============  ==========  =======  =========
-0 to 7     595            159              1,867       3        yes
-8 to 11    596            158              1,860       3        no
+0 to 5     595            159              1,867       3        yes
+6          616            159              1,888       3        no
+7          637            159              1,909       3        yes
+8 to 10    596            158              1,860       3        no
+11         655            158              1,919       3        yes
 12 to 15   595            158              1,859       3        yes
 =========  =============  ===============  ==========  =======  =========
 
-The lengths are those of the layout of R29, and they follow the layout. The
+The lengths are those of the layout of release 1.1 (R35), and they follow the
+layout. The ECO of release 1.1 added 122 flip-flops to the top's segments of
+chains 6, 7 and 11, behind released flip-flops near them, and kept every
+released element in its chain and order. In release 1.0 chains 0 to 7 had
+1,867 flip-flops, 8 to 11 had 1,860 and 12 to 15 had 1,859. The
 slice has 16 chains of its own on its one clock pin, of 159 flip-flops
 (chains 0 to 7) and 158 (chains 8 to 15).
 

@@ -1,6 +1,6 @@
 --- a/tb/bmu_tb.sv
 +++ b/tb/bmu_tb.sv
-@@ -19,6 +19,17 @@
+@@ -19,6 +19,18 @@
    localparam int REOPEN_MIN_CYCLES = 1000;
    localparam int REOPEN_MAX_CYCLES = 3000;
    localparam int BIST_MIN_CYCLES = 9000;
@@ -13,12 +13,13 @@
 +  localparam int RUN_DELAY_LIMIT = 42 - 23 + 8;
 +  localparam int SWEEP_LEAD_FIRST = 88;
 +  localparam int SWEEP_LEAD_LAST = 56;
++  localparam int PCLK_SHIFT_CYCLES = 2;
 +  localparam int POLL_GAPS = 3;
 +  localparam int POLL_AIM_CYCLES = 150;
    localparam int RESPONSE_LIMIT = 4000;
  
    // The SRAM batch check starts once traffic can no longer reach an SRAM: this many edges
-@@ -213,6 +224,7 @@
+@@ -213,6 +225,7 @@
    bit apb_out_abandoned;
    logic [11:0] apb_served_addr;
    bit apb_served_write;
@@ -26,7 +27,29 @@
    bit apb_reset_seen = 0;
    int apb_reset_edges = 0;
  
-@@ -318,6 +330,7 @@
+@@ -260,10 +273,20 @@
+     forever #(clk_period / 2.0) clk = ~clk;
+   end
+ 
++  // A nonzero pclk_stretch_ns holds pclk high that much longer once, which moves the
++  // pclk grid against clk for the rest of the run.
++  realtime pclk_stretch_ns = 0.0;
++
+   initial begin
+     pclk = 1'b0;
+     #3.3;
+-    forever #5.0 pclk = ~pclk;
++    forever begin
++      #5.0 pclk = ~pclk;
++      if (pclk && pclk_stretch_ns != 0.0) begin
++        #(pclk_stretch_ns);
++        pclk_stretch_ns = 0.0;
++      end
++    end
+   end
+ 
+   // closed ports, response silence and reset edges
+@@ -318,6 +341,7 @@
      end
      model.settle();
      check_lost_requests();
@@ -34,7 +57,7 @@
      if (model.errors != 0) begin
        $fatal(1, "stopped at the first mismatch");
      end
-@@ -717,6 +730,29 @@
+@@ -717,6 +741,29 @@
      end
    endfunction
  
@@ -64,7 +87,7 @@
    // apb master, one process serves every access
    initial begin
      forever begin
-@@ -726,6 +762,7 @@
+@@ -726,6 +773,7 @@
        apb_out_waits = 0;
        apb_out_abandoned = 0;
        @(negedge pclk);
@@ -72,7 +95,7 @@
        apb_served_addr = apb_cmd_addr;
        apb_served_write = apb_cmd_write;
        apb_sel = 1'b1;
-@@ -775,6 +812,9 @@
+@@ -775,6 +823,9 @@
                       REG_BIST_STATUS, REG_POOL_STATUS}) begin
        return 1;
      end
@@ -82,7 +105,7 @@
      return word >= 12'h100 && word < 12'h300;
    endfunction
  
-@@ -792,6 +832,9 @@
+@@ -792,6 +843,9 @@
        default: begin
        end
      endcase
@@ -92,7 +115,7 @@
      if (word >= 12'h100 && word < 12'h300) begin
        case (int'(word[5:2]))
          SR_INJECT: return 32'h0000_0007;
-@@ -1130,11 +1173,18 @@
+@@ -1130,11 +1184,18 @@
        check_pages(what);
      endtask
  
@@ -112,7 +135,7 @@
        rst_n = 1'b1;
        settings.resets_done++;
      endtask
-@@ -1347,7 +1397,7 @@
+@@ -1347,7 +1408,7 @@
        drain_and_check("after partial closes");
      endtask
  
@@ -121,7 +144,7 @@
        bench_response_t response;
        realtime start_ns;
        realtime end_ns;
-@@ -1408,13 +1458,90 @@
+@@ -1408,13 +1469,90 @@
        settings.workload_close_percent = 2;
        settings.ingress_mode = INGRESS_WORKLOAD;
        tick(300);
@@ -212,7 +235,7 @@
      task exhaust_home(int home, int limit, logic [7:0] held = 8'h00);
        int ring;
  
-@@ -2086,6 +2213,9 @@
+@@ -2086,6 +2224,9 @@
        logic [13:0] pages[HOMES];
        logic [13:0] page;
        logic [11:0] queue;
@@ -222,7 +245,7 @@
  
        apb_write_reg(REG_IRQ_ENABLE, 32'h0FF);
        for (int home = 0; home < HOMES; home++) begin
-@@ -2104,6 +2234,24 @@
+@@ -2104,6 +2245,24 @@
          expect_slice(slice, SR_ERR_RELEASE, 2, "ERR_RELEASE after two release errors");
        end
        check_irq(9'h0FF, "two release errors in every slice");
@@ -247,7 +270,7 @@
        apb_write_reg(REG_IRQ_STATUS, 32'h0FF);
        for (int home = 0; home < HOMES; home++) begin
          release_copies(home, pages[home], 0, 1);
-@@ -2504,6 +2652,607 @@
+@@ -2504,6 +2663,656 @@
        drain_and_check("after the directed cases");
      endtask
  
@@ -847,24 +870,73 @@
 +      take_results();
 +      expect_results("after slice 0 read in flight");
 +
++      shifted_ring_count_read();
++
 +      random_traffic(35, 80);
 +      tick(300);
 +      drain_and_check("after the results runs");
 +    endtask
 +
++    // Every access of the sweep starts on one pclk phase against the run, and on that phase
++    // pclk never samples the core's acknowledge of a held read before the closing reset's
++    // core_busy. Holding pclk two clk periods longer in the run opens that window, and a
++    // RING_COUNT read of slice 4 then starts two cycles after the first held read of the
++    // sweep. It may end with slverr or with RING_COUNT, but never with BIST_RESULT.
++    task shifted_ring_count_read();
++      logic [31:0] data;
++      bit slverr;
++      int waits;
++      int ring_count;
++      longint aim;
++      string what;
++
++      what = "RING_COUNT read on a shifted pclk";
++      read_slice(4, SR_RING_COUNT, ring_count);
++      arm(4, INJ_PAGE_STATE, 0);
++      if (ring_count == {16'h0, 2'b10, planned_memories[4]}) begin
++        bench_fail($sformatf("%s: RING_COUNT %h equals the expected BIST_RESULT", what, ring_count));
++      end
++      start_results_run(what);
++
++      // stretch pclk once while the bus is idle
++      wait_slice_cycle(held_setup / 2);
++      @(negedge pclk);
++      pclk_stretch_ns = clk_period * PCLK_SHIFT_CYCLES;
++      pclk_cycles(2);
++
++      aim = run_start_edge + held_setup + PCLK_SHIFT_CYCLES;
++      while (edge_count < aim - 8) @(negedge pclk);
++      apb_raw(0, slice_reg(4, SR_RING_COUNT), '0, data, slverr, waits);
++      if (apb_setup_edge != aim) begin
++        bench_fail($sformatf("%s: setup %0d cycles after the ports closed, aimed at %0d", what,
++                             apb_setup_edge - run_start_edge, aim - run_start_edge));
++      end
++      wait_run_end(what, clean_run_cycles + PCLK_SHIFT_CYCLES + RUN_DELAY_LIMIT);
++      $display("%s: setup %0d cycles after the ports closed, slverr %0d after %0d wait states, rdata %h",
++               what, apb_setup_edge - run_start_edge, slverr, waits, data);
++      if (!slverr && data != 32'(ring_count)) begin
++        bench_fail($sformatf("%s: rdata %h, expected RING_COUNT %h", what, data, ring_count));
++      end
++      if (slverr && waits == 0) bench_fail($sformatf("%s: refused at once", what));
++
++      wait_bist_end();
++      take_results();
++      expect_results($sformatf("after a %s", what));
++    endtask
++
    endclass
  
    bench_runs runs;
-@@ -2576,6 +3325,8 @@
+@@ -2576,6 +3385,8 @@
      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
      void'(rand32());
      watchdog_edges = test_name == "ecc" ? 80000 : test_name inside {"bist", "exhaust"} ? 60000 : 24000;
 +    if (test_name == "bist") watchdog_edges = 140000;
-+    if (test_name == "apb_reset") watchdog_edges = 200000;
++    if (test_name == "apb_reset") watchdog_edges = 220000;
      $display("test %s seed %0d clk %.3f ns", test_name, seed, clk_period);
  
      runs = new();
-@@ -2584,12 +3335,26 @@
+@@ -2584,12 +3395,26 @@
        "workload": runs.run_workload();
        "random": runs.run_random();
        "partial_close": runs.run_partial_close();
