@@ -118,8 +118,115 @@ mutant without it passes every run, and one that also drops the hold at the
 closing reset fails ``apb_reset`` ("the run after the polled run: apb_irq not
 raised within 10299 cycles of the ports closing").
 
-Figures
--------
+Bench and mutants
+-----------------
 
-Sign-off of ``signoff/bmu_eco.toml`` and the own checks on this layout are in
-the sections below as they were run.
+The release's bench is patched (``eco/tb.patch``) and keeps its 12 runs, the
+sign-off command's limit, about 22 s together. ``bist`` checks
+``BIST_MEMORIES`` and ``BIST_STATUS`` after every run, ``apb_reset`` aims
+resets, starts and accesses into the read of results from the ports, and
+``contention`` checks eight a cycle after a drain (R33). The mutants of the
+configuration are drawn in the four changed units only. The first draw caught
+20 of 30. Better checks then caught ten survivors: the done bit of a slice
+read, the held results read during the gathering, table faults in every
+slice, writes to every address class with ``IRQ_STATUS`` set, the ready
+outputs at the core reset's second edge, the APB clock in test mode (the
+test-mode bench), and a slice read on a shifted APB clock phase that meets
+the end of the read of results, which catches the two control mutants of the
+hold (98 and 107).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - First
+     - Final
+     - Bar
+   * - all, changed units
+     - 20 of 30 (3 equivalent)
+     - 27 of 30, 26 by the design's own bench
+     - 26
+   * - control, changed units
+     - 17 of 20
+     - 19 of 20
+     - 14
+
+Survivors, each argued at the ports:
+
+* 5 (the link sender of slice 4 not reset): the slice's receiver is held in
+  reset from three edges after the traffic reset until at least eighteen, and
+  the sender ends any frame within seven, so the slice never takes a beat of
+  it, and the next frame overwrites all 24 bits.
+* 13 (``rdata_q`` loaded in wait cycles): the value loaded a ``pclk`` edge
+  early equals the one loaded at the completing edge, because the core's read
+  data is written before its acknowledge rises and holds until the next
+  request. ``apb_rdata`` differs only while ``apb_ready`` is low.
+* 16 (the request synchronizer on the falling edge): the request reaches the
+  core one ``clk`` earlier, within the latency the interface leaves open. The
+  loss is in the synchronizer's settling time, which a simulation without
+  delays does not see.
+* 95 (``core_target_q`` loaded in every cycle of a transfer): it is read only
+  inside a transfer, while APB holds the address that it was decoded from.
+
+Own checks on the ECO layout
+----------------------------
+
+``make eco-own-checks`` ran the release's own checks of the top on this
+layout (GDS sha256 8c3f2ff9564a..., netlist d0383d8fea0e...) with the
+released slice, in 22 minutes, and passed. Every failure test failed on its
+bad input, among them the scan check against the released chain definitions,
+which lack the added flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 (R29)
+     - Release 1.1
+   * - flat setup between registers, slow, functional and BIST
+     - +19.9 ps
+     - +20.0 ps
+   * - flat hold between registers, fast, functional and BIST
+     - +11.1 ps
+     - +11.1 ps
+   * - flat hold between registers, fast, shift and capture
+     - +11.1 ps
+     - +7.1 ps
+   * - skew in scan groups 0 to 3, shift, slow (limit 100 ps)
+     - 66.2, 43.5, 38.8, 19.8 ps
+     - 70.0, 43.5, 38.8, 19.8 ps
+   * - static IR drop of the top in shift (limit 2.0%)
+     - 0.467%
+     - 0.467% (60.5 mW)
+   * - static IR drop of the top in BIST (limit 1.6%)
+     - 1.186%
+     - 1.186% (156.1 mW)
+   * - SLVT share of the top's cells (limit 32%)
+     - 2.2%
+     - 2.3%
+   * - logic cells of the top as placed
+     - 61,282
+     - 63,074
+   * - scan flip-flops of the top, chains simulated
+     - 9,524, 16 chains
+     - 9,646, 16 chains
+   * - BIST on the routed netlists, clean and three planted faults
+     - read during the run (R27)
+     - ``BIST_MEMORIES`` read at done and after the ports reopen: slice 2 0x20, slice 4 0x200, slice 6 0x1000, every other slice 0
+
+The closer hold in the test modes is on a new path of the changed crossing,
+``u_apb.core_address[5]`` to ``u_core_registers.ctl_req_valid_q[1]``. The
+released slice's power in shift and BIST is taken from the release's own
+checks, since the slice is unchanged. ``top-channels`` was not run again,
+because it judges the floorplan, which the ECO does not change.
+
+Release 1.0 configurations
+--------------------------
+
+The PASS reports of release 1.0 (R29 and R31, both levels, with and without
+``--release``) list the digest of every input they read. All of them equal the
+files of this commit, so the configurations of release 1.0 were not run again.
+
+Sign-off
+--------
+

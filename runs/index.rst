@@ -395,6 +395,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 
      - 
      - 
+   * - R35
+     - 089e5d4 (layout), b31401b and later (bench)
+     - ``bmu`` (release 1.1)
+     - functional ECO on the routed top of release 1.0: 1,319 gates and 122 registers added, 276 registers rewired, 902 cells removed, 0 released cells moved or resized; partial sign-off runs and the own checks of the top on the ECO layout pass; failed attempts told in the record
+     - 0 at a borrowing latch
+     - 0
+     - +16.3 (flow), +7.1 flat in the test modes
+     - 0
+     - 0
+     - 63,074 placed
+     - 8,431
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -408,4 +419,5 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R22-bench-survivors.rst``, ``R23-release-rehearsal.rst``,
 ``R26-bench-closure.rst``, ``R27-bist-netlist.rst``, ``R28-top-ir-spread.rst``,
 ``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``,
-``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, and R32 in that of R29.
+``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``,
+``R35-eco-release-1.1.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, and R32 in that of R29.
