@@ -90,9 +90,10 @@ own-checks: layout
 	$(MAKE) handoff-sdc-check handoff-sdc-check-test
 
 # the same checks of the top on the ECO's layout of release 1.1, with the released slice,
-# whose power in shift and BIST comes from the release's own checks
+# whose power in shift and BIST comes from the release's analysis of it
 .PHONY: eco-own-checks
-eco-own-checks: eco-layout own-checks
+eco-own-checks: eco-layout
+	$(MAKE) -f flow/analysis.mk ir-shift-slice ir-bist-slice
 	$(MAKE) -f eco/checks.mk eco-own-checks
 
 # pictures of both routed levels for the documents, the top's of release 1.1
