@@ -230,3 +230,7 @@ files of this commit, so the configurations of release 1.0 were not run again.
 Sign-off
 --------
 
+A first whole run with ``--record`` (R36, at commit 08596df) was stopped after
+70 minutes. Its mutant check had built the bench before the better checks
+landed and caught 20 of 30, so the run could only fail. Every other check that
+it had reached passed.

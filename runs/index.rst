@@ -406,6 +406,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 0
      - 63,074 placed
      - 8,431
+   * - R36
+     - 08596df
+     - ``bmu`` (release 1.1)
+     - whole run with ``--record`` stopped after 70 minutes: its mutants ran on the bench before the better checks landed and caught 20 of 30 (FAIL); everything else it had reached passed; told in R35
+     - 0 at a borrowing latch
+     - 0
+     - 
+     - 0
+     - 
+     - 63,074 placed
+     - 8,431
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
