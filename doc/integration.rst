@@ -495,8 +495,9 @@ Measured figures
 ----------------
 
 Each figure is that of the named run in *Runs*. R29 ran the slice's layout
-of commit b94b913 and the top's of commit 01c52c6 with the bench of the same
-commits. Power and IR drop are at the typical corner (0.70 V), setup at SS
+of commit b94b913 and the top's of release 1.0 (commit 01c52c6). R35 ran the
+own checks of the top of release 1.1, its ECO layout, with the released
+slice, and R37 its whole sign-off. Power and IR drop are at the typical corner (0.70 V), setup at SS
 and hold at FF. Rows marked as estimates rest on the memories' views or on
 the specification's SRAM power (see Estimates).
 
@@ -504,26 +505,28 @@ the specification's SRAM power (see Estimates).
 Figure                                                            Value                         Run  Estimate
 ================================================================  ============================  ===  ========
 power of the top at the workload's peak, slices included          179.4 mW                      R29  yes
-power of the top in BIST, worst batch                             155.6 mW                      R29  yes
-power of the top in shift                                         60.2 mW                       R29  yes
+power of the top in BIST, worst batch                             156.1 mW                      R35  yes
+power of the top in shift                                         60.5 mW                       R35  yes
 power of the slice at the workload, its own run                   45.6 mW                       R29  yes
 static IR drop of the top at the bumps, functional (limit 1.6%)   1.336% VDD, 1.216% VSS        R29  yes
 static IR drop of the slice, functional (limit 0.8%)              0.451% VDD, 0.590% VSS        R29  yes
-static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.186% and 0.597%             R29  yes
-static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.467% and 0.291%             R29  yes
+static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.186% and 0.597%             R35  yes
+static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.467% and 0.291%             R35  yes
 SRAM power of a sweep or BIST batch, each slice (limit 12 mW)     12 mW                         R29  yes
 mean arrival of ``clk`` at the top's registers, SS, TT and FF     693, 484 and 365 ps           R29
 mean arrival of ``pclk``, SS, TT and FF                           648, 453 and 339 ps           R29
 mean arrival of ``scan_clk0`` in shift, SS, TT and FF             651, 454 and 342 ps           R29
 farthest port register from the mean at SS, any clock             22.4 ps                       R29
-skew within shift groups 0 to 3 (limit 100 ps)                    66.2, 43.5, 38.8, 19.8 ps     R29
+skew within shift groups 0 to 3 (limit 100 ps)                    70.0, 43.5, 38.8, 19.8 ps     R35
 setup and hold slack of the top, every mode, slices by views      0 (latch) and +15.4 ps        R29
 setup and hold slack of the slice, every mode                     +44.4 and +6.0 ps             R29  yes
-setup and hold slack between registers, flat across the levels    +19.9 and +11.1 ps            R29
+setup and hold slack between registers, flat across the levels    +20.0 and +7.1 ps             R35
 ports open after a core reset, routed netlists                    1.39 us into the run, about   R29
                                                                   1,050 ``clk`` cycles after
                                                                   ``rst_n`` rose at 76 ns
-BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no  R29
-                                                                  failing slice 14.94 us after
-                                                                  the start, ports open again
+BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no  R35
+                                                                  failing slice and each
+                                                                  ``BIST_MEMORIES`` at 0,
+                                                                  14.21 us after the start,
+                                                                  ports open again
 ================================================================  ============================  ===  ========
