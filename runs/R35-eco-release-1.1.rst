@@ -234,3 +234,54 @@ A first whole run with ``--record`` (R36, at commit 08596df) was stopped after
 70 minutes. Its mutant check had built the bench before the better checks
 landed and caught 20 of 30, so the run could only fail. Every other check that
 it had reached passed.
+
+The second whole run with ``--record`` (R37, at commit 7463afe, on the layout
+of 089e5d4 and the bench of 26c69b6) gave SIGNOFF PASS in 87 minutes, 30
+checks passed, with the release run beside it::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  mutants      14 of 14 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS bmu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R29)
+     - Release 1.1 (R37)
+   * - setup, every mode, SS
+     - 0 at a borrowing latch
+     - 0 at a borrowing latch
+   * - hold, every mode, FF
+     - +15.4 ps
+     - +5.6 ps, shift and capture, ``u_apb.core_address[5]`` to ``u_core_registers.ctl_req_valid_q[1]``
+   * - static IR drop at the bumps, functional (limit 1.6%)
+     - 1.336% VDD, 1.216% VSS
+     - 1.336% VDD, 1.216% VSS
+   * - power at the workload's peak, TT
+     - 179.4 mW
+     - 179.7 mW
+   * - die area (at most 275,300 um2)
+     - 275,252 um2
+     - 275,252 um2
+   * - cell area of the top's own cells
+     - 8,250 um2
+     - 8,431 um2
+   * - wire length
+     - 645,295 um
+     - 680,175 um
+   * - cells added, removed, resized, moved; nets rerouted
+     - 
+     - 2,694, 902, 0, 0; 4,574
+   * - mutants of the changed units, all and control
+     - 
+     - 27 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.79%, 99.76%
+     - 99.79%, 99.77%
+
+The hold slack in the test modes fell from +15.4 to +5.6 ps on the changed
+crossing's path, which the flat timing of R35 also shows (+7.1 ps). It meets,
+and it was left as it is.

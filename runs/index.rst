@@ -417,6 +417,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 
      - 63,074 placed
      - 8,431
+   * - R37
+     - 7463afe
+     - ``bmu`` (release 1.1)
+     - whole sign-off run of ``signoff/bmu_eco.toml`` with ``--record``: SIGNOFF PASS, 30 passed (87 min 34 s, beside the release run); frozen and goals pass (2,694 cells added, 902 removed, 0 resized, 0 moved, 4,574 nets rerouted)
+     - 0 at a borrowing latch
+     - 0
+     - +5.6 (shift and capture, FF)
+     - 0
+     - 0
+     - 63,074 placed
+     - 8,431
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,

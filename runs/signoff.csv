@@ -17,6 +17,24 @@ bmu,setup_slack_ns,0
 bmu,synth_cells,39842
 bmu,timed_endpoints,80720
 bmu,wire_length_um,645295
+bmu_eco,bench_alloc_gcps,6.4
+bmu_eco,bench_alloc_latency_cycles,6
+bmu_eco,bench_release_gcps,6.4
+bmu_eco,bench_window_end_ns,5568.4
+bmu_eco,bench_window_start_ns,4318.4
+bmu_eco,cell_area_um2,8430.78
+bmu_eco,core_area_um2,266438
+bmu_eco,die_area_um2,275252
+bmu_eco,excepted_endpoints,4070
+bmu_eco,exceptions,11
+bmu_eco,hold_slack_ns,0.005618
+bmu_eco,max_delays_ns,5
+bmu_eco,period_ns,1.25
+bmu_eco,power_mw,179.652
+bmu_eco,setup_slack_ns,0
+bmu_eco,synth_cells,40482
+bmu_eco,timed_endpoints,81696
+bmu_eco,wire_length_um,680175
 bmu_slice,bench_alloc_gcps,6.4
 bmu_slice,bench_alloc_latency_cycles,6
 bmu_slice,bench_release_gcps,6.4
