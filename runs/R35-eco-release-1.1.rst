@@ -285,3 +285,25 @@ checks passed, with the release run beside it::
 The hold slack in the test modes fell from +15.4 to +5.6 ps on the changed
 crossing's path, which the flat timing of R35 also shows (+7.1 ps). It meets,
 and it was left as it is.
+
+Release
+-------
+
+``signoff run signoff/bmu_eco.toml --release`` (R38, at commit 6145bba) gave
+SIGNOFF PASS, 31 passed, with its record check 20 of 20 against the rows that
+R37 wrote::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS bmu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both whole runs took longer than a run alone (88 and 104 minutes), since they
+ran side by side with the own checks and a hand-off build.
+
+``make handoff`` from a clean clone of commit 9064102 with an empty home built
+release 1.0's levels, the ECO, the release's slice analysis and the own checks
+of release 1.1, and wrote the 24 files in 34 minutes (exit 0). The GDS files
+came out with the signed-off digests: 8c3f2ff9564a... for the top of release
+1.1, d948087639b6... for the slice and f6d2ece33cb3... for the top of release
+1.0, so the ECO rebuilds exactly from the committed files at the pinned thread
+count. The chain file of the top holds the 122 added flip-flops, and
+``bist_results.txt`` reads ``BIST_MEMORIES`` after each run.

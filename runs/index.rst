@@ -428,6 +428,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 0
      - 63,074 placed
      - 8,431
+   * - R38
+     - 6145bba
+     - ``bmu`` (release 1.1)
+     - ``signoff run signoff/bmu_eco.toml --release``: SIGNOFF PASS, 31 passed, record 20 of 20 (103 min 43 s, beside R37); ``make handoff`` from a clean clone with an empty home wrote the 24 files of release 1.1 in 34 min 21 s, the ECO's GDS rebuilt to the signed-off digest
+     - 0 at a borrowing latch
+     - 0
+     - +5.6 (shift and capture, FF)
+     - 0
+     - 0
+     - 63,074 placed
+     - 8,431
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
