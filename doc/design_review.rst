@@ -126,7 +126,7 @@ added the R4 cases. The bench runs named below are those of ``bmu_tb``.
    * - R3-6
      - moderate
      - A BIST run ends with a reset of every slice register, so ``BIST_RESULT`` reads 0 once the run has ended, while the register table called it the failed SRAMs of the last run. After a run only ``BIST_STATUS`` names the failing slices.
-     - The interface now says that ``BIST_RESULT`` gathers a run's failed SRAMs while it runs and is cleared by the closing reset, and gives the batch order in cycles, so software names a failing memory by reading it during the run. Keeping it through the closing reset needs a new port or reset scheme in both levels, which this freeze leaves out. A fault found only at the end of the ring batch can be cleared before a read sees it.
+     - The interface now says that ``BIST_RESULT`` gathers a run's failed SRAMs while it runs and is cleared by the closing reset, and gives the batch order in cycles, so software names a failing memory by reading it during the run. Keeping it through the closing reset needs a new port or reset scheme in both levels, which this freeze leaves out. A fault found only at the end of the ring batch can be cleared before a read sees it. Release 1.1 keeps the result at the top in ``BIST_MEMORIES`` (R4-1 to R4-5).
      - BIST on the routed netlists with a planted fault in each kind of memory, R27
    * - R3-7
      - moderate
