@@ -307,3 +307,8 @@ came out with the signed-off digests: 8c3f2ff9564a... for the top of release
 1.0, so the ECO rebuilds exactly from the committed files at the pinned thread
 count. The chain file of the top holds the 122 added flip-flops, and
 ``bist_results.txt`` reads ``BIST_MEMORIES`` after each run.
+
+CI, which now runs the function checks of release 1.1's configuration on the
+patched copy and the early check of its synthesized top, passed in a clean
+clone of commit 4c2f863 with an empty home in 12 min 41 s, with nothing else
+running on the machine.
