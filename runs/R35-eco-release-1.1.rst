@@ -105,6 +105,10 @@ Failed attempts
   which the design check refuses and which a netlist does not have. The bench
   now aims its resets and accesses from the ports.
 
+* One partial timing run was on the layout before the fanout fix and was
+  stopped once that layout was replaced; its electrical check had shown the
+  fanout misses above.
+
 Review of the change
 --------------------
 
