@@ -92,6 +92,11 @@ set core_area [expr {$final_area / ($::env(CORE_UTILIZATION) / 100.0)}]
 set least_width [expr {[tcl::mathop::+ {*}$column_widths] + 2 * $spine_gap + 3 * $::env(MIN_AISLE)}]
 set core_width [snap_up [expr {max($core_area / $core_height, $least_width)}] [expr {8 * $site_width}]]
 set bound [expr {$core_area / $core_height >= $least_width ? "utilization" : "least aisle"}]
+# a grade that must drop into the same place on the chip takes the released core width
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set bound "released outline"
+}
 
 set core_lx $core_margin
 set core_ly $core_margin
