@@ -93,7 +93,7 @@ SDC_MODES := func bist shift capture
 SDC_FILE := constraints/bmu_slice.sdc
 SIGNOFF_HOME := /opt/signoff
 
-export DESIGN FLOW_DIR PLATFORM_DIR SDC_FILE SIGNOFF_MODE
+export DESIGN FLOW_DIR PLATFORM_DIR SDC_FILE SIGNOFF_MODE LAYOUT_HOOK
 export LIB_FILES = $(CELL_LIBS) $(MACRO_LIBS)
 # the memories have a typical view only, which serves every corner under the SDC's derates
 export SLOW_LIB_FILES = $(CELL_LIBS) $(MACRO_LIBS)
@@ -112,7 +112,7 @@ STAMPS := $(B)/stamps
 VIEWS := $(B)/views
 VIEW_CORNERS := slow fast typical
 EQUIV := $(B)/equivalence
-LAYOUT_SCRIPTS := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILE)
+LAYOUT_SCRIPTS := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/timing.tcl $(SDC_FILE) $(LAYOUT_HOOK)
 LAYOUT_SETTINGS = $(LIB_FILES) $(LEF_FILES) $(PNR_DONT_USE) $(SIGNOFF_MODE) $(PNR_THREADS)
 
 # a stage's command, with its wall time kept beside its log

@@ -19,3 +19,8 @@ foreach query $queries {
 source $::env(PLATFORM_DIR)/setRC.tcl
 # the platform's clock wire is pessimistic for a short tree on M5
 set_wire_rc -clock -layer M5
+
+# settings of the router's own for a grade, from tools/, where the grade names them
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}

@@ -73,6 +73,101 @@ foreach inst $delays {
 puts [format "top cts: group 0 flops %.1f ps, APB flops %.1f ps behind their multiplexers, %.1f ps with %d buffers" \
   $core_latency $apb_before $apb_latency [llength $delays]]
 
+# port registers clocked early
+# The port paths count from the mean arrival of the tree, less the derates on both clock
+# paths, and their hold at the fast corner then needs more delay than their setup at the
+# slow corner leaves. Where PORT_CLOCK_LEVELS is set, the registers behind the ingress
+# and release inputs take their clock that many tree levels earlier, from a buffer of
+# their own beside them, which also gives their next stage the time.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc advance_port_clocks {levels} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # registers reached from the ports through logic alone
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(alloc_req_|rel_)} [$bterm getName]]} {
+      lappend frontier [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  set registers [dict create]
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        dict set registers [$inst getName] $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  set groups [dict create]
+  dict for {name inst} $registers {
+    set iterm [$inst findITerm CLK]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set added 0
+  set moved 0
+  foreach leaf_name [dict keys $groups] {
+    set net [$block findNet $leaf_name]
+    set source $net
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [net_driver $source]
+      if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} break
+      set source [[$driver findITerm A] getNet]
+    }
+    if {$source eq $net} continue
+    set sinks [dict get $groups $leaf_name]
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sx sy
+      incr x $sx
+      incr y $sy
+    }
+    set count [llength $sinks]
+    set master [[net_driver $net] getMaster]
+    set buffer [odb::dbInst_create $block $master "clkbuf_port_$added"]
+    set output [odb::dbNet_create $block "clknet_port_$added"]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr added
+    incr moved $count
+  }
+  puts "top cts: $moved port registers on $added buffers of their own, $levels levels up the tree"
+}
+
+if {[info exists ::env(PORT_CLOCK_LEVELS)] && $::env(PORT_CLOCK_LEVELS) ne ""} {
+  advance_port_clocks $::env(PORT_CLOCK_LEVELS)
+}
+
 # clock buffers beside the straps
 source $::env(FLOW_DIR)/clock_buffers.tcl
 move_clock_buffers_to_straps

@@ -1,0 +1,89 @@
+# make -f grade/grade.mk TARGET, from the repository's root
+# the 1 GHz grade: release 1.1's function with both levels laid out anew at a 1.0 ns core
+# clock, in the outline, pins and bumps of the 800 MHz grade
+
+include tools/tools.mk
+
+GRADE_BUILD := build/1ghz
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_SLICE := $(GRADE_BUILD)/bmu_slice
+GRADE_TOP := $(GRADE_BUILD)/bmu
+ECO_SRC := build/eco/src
+
+# thread counts are pinned, since a layout repeats exactly only at the same count
+GRADE_SLICE_THREADS := 8
+GRADE_TOP_THREADS := 8
+
+# the slice keeps the released core width, which fixes its outline and pins
+RELEASED_CORE_WIDTH := 97.2
+
+GRADE_RTL = $(GRADE_SRC)/rtl/bmu_pkg.sv $(filter-out $(GRADE_SRC)/rtl/bmu_pkg.sv,$(sort $(wildcard $(GRADE_SRC)/rtl/*.sv)))
+
+# clock trees of SLVT buffers, for less insertion delay and so less of it under the derates
+SLICE_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+SLICE_CLOCK_ROOT := BUFx12f_ASAP7_75t_SL
+TOP_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+TOP_CLOCK_ROOT := BUFx12_ASAP7_75t_SL
+
+# the router's repair prices of the grade
+LAYOUT_HOOK := tools/grade_layout.tcl
+
+# wider M8 and M9 straps at the top for the grade's higher power, under the same bumps
+M8_STRAP_WIDTH := 1.8
+M9_STRAP_WIDTH := 4.4
+
+SLICE_SETTINGS = B=$(GRADE_SLICE) SDC_FILE=constraints/bmu_slice_1ghz.sdc CORE_WIDTH=$(RELEASED_CORE_WIDTH) \
+  "CTS_BUFFERS=$(SLICE_CLOCK_BUFFERS)" CTS_ROOT_BUFFER=$(SLICE_CLOCK_ROOT) \
+  PNR_THREADS=$(GRADE_SLICE_THREADS) SYNTH_THREADS=$(GRADE_SLICE_THREADS)
+TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP) SDC_FILE=constraints/bmu_1ghz.sdc TOP_RTL="$(GRADE_RTL)" \
+  SLICE_VIEWS=$(GRADE_SLICE)/views SLICE_CHAINS=$(GRADE_SLICE)/scan_chains.txt \
+  SLICE_GDS=$(GRADE_SLICE)/final.gds SLICE_RECORD=$(GRADE_SLICE)/floorplan.txt \
+  "CTS_BUFFERS=$(TOP_CLOCK_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CLOCK_ROOT) LAYOUT_HOOK=$(LAYOUT_HOOK) \
+  M8_STRAP_WIDTH=$(M8_STRAP_WIDTH) M9_STRAP_WIDTH=$(M9_STRAP_WIDTH) \
+  PNR_THREADS=$(GRADE_TOP_THREADS) SYNTH_THREADS=$(GRADE_TOP_THREADS)
+
+.PHONY: grade-src grade-copies grade-slice grade-slice-place grade-slice-views grade-top grade-layout
+
+# sources
+# release 1.1's patched copies, with the grade's own patch applied after release 1.1's
+grade-src:
+	$(MAKE) -f eco/eco.mk eco-src
+	$(MAKE) -f grade/grade.mk grade-copies
+
+grade-copies: $(GRADE_SRC)/rtl.stamp $(GRADE_SRC)/tb.stamp
+
+# a copy is replaced, and its stamp renewed, only when its content changes
+define grade_copy
+$(GRADE_SRC)/$(1).stamp: $(ECO_SRC)/$(1).stamp $(wildcard grade/$(1).patch)
+	rm -rf $(GRADE_SRC)/new
+	mkdir -p $(GRADE_SRC)/new
+	cp -r $(ECO_SRC)/$(1) $(GRADE_SRC)/new/
+	$(if $(wildcard grade/$(1).patch),cd $(GRADE_SRC)/new && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/grade/$(1).patch)
+	if diff -r -q $(GRADE_SRC)/new/$(1) $(GRADE_SRC)/$(1) > /dev/null 2>&1; then \
+	  rm -rf $(GRADE_SRC)/new; test -f $$@ || touch $$@; \
+	else \
+	  rm -rf $(GRADE_SRC)/$(1); mv $(GRADE_SRC)/new/$(1) $(GRADE_SRC)/$(1); rm -rf $(GRADE_SRC)/new; touch $$@; \
+	fi
+endef
+$(eval $(call grade_copy,rtl))
+$(eval $(call grade_copy,tb))
+
+# slice
+grade-slice-place:
+	$(MAKE) -f flow/flow.mk $(SLICE_SETTINGS) slice-place
+
+grade-slice:
+	$(MAKE) -f flow/flow.mk $(SLICE_SETTINGS) slice-all
+
+grade-slice-views:
+	$(MAKE) -f flow/flow.mk $(SLICE_SETTINGS) slice-views
+
+# top, on the grade's slice views
+grade-top: grade-src grade-slice
+	$(MAKE) -f flow/top.mk $(TOP_SETTINGS) top-final top-views
+
+grade-layout: grade-top
+
+# any stage of the top on its own, as grade-top-place or grade-top-global-route
+grade-top-%: grade-src grade-slice-views
+	$(MAKE) -f flow/top.mk $(TOP_SETTINGS) top-$*
