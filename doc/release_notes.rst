@@ -1,0 +1,183 @@
+Release notes
+=============
+
+PAHRUMP-BMU is handed to the chip as the hard block ``bmu``, which holds
+eight copies of the hardened slice ``bmu_slice``. Releases 1.0 and 1.1 are
+built for 800 MHz. Release tags do not reach the landed repository, so a
+release is known by the commit of its release run. Each figure below names
+the run that gave it, as recorded in *Runs*, and the commit that the run was
+made at.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off, at commit 1282212. It holds ``bmu_slice``
+as of commit b94b913 and ``bmu`` as of commit 01c52c6. Both levels gave
+SIGNOFF PASS in whole runs with ``--record`` (R29, b94b913 and 01c52c6) and
+again in the release runs with ``--release`` (R31, 1282212).
+
+The SRAM power of a sweep or BIST batch comes to 12 mW in each slice, which
+is the specification's limit. The bench checks it in every run, and the batch
+probe checks it as well and fails when held to 11 mW (R26, R29, 01c52c6).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 11e89eb. At release 1.0 the bench reached 99.8%
+of the lines and 99.8% of the branches (R31, 1282212), and CI holds coverage
+to at least 90%. Any later change to ``rtl/`` names in its commit message the
+report, review finding or failing test that calls for it.
+
+Release 1.1
+-----------
+
+Release 1.1 stands at commit 6145bba, the commit of its ``--release`` run,
+and the later commits of release 1.1 add only records and documents. Its runs
+are R33 to R38. It is a functional ECO of the top, made on the routed top of
+release 1.0. It keeps each slice's BIST result after a run in
+``BIST_MEMORIES`` and specifies the rate after traffic that leaves the ports
+out of step. The slice is unchanged.
+
+BIST results after a run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice's ``BIST_RESULT`` is cleared by the reset that ends a BIST run. In
+release 1.0 software could therefore name a failing memory only by reading
+``BIST_RESULT`` during the run (*Design review*, R3-6). In release 1.1 the top
+reads every slice's ``BIST_RESULT`` over the register links before that reset
+and keeps it in ``BIST_MEMORIES`` (0x060 + 4 s) until the next run ends or a
+core reset (*Interface of PAHRUMP-BMU*, section Memory BIST). The change is
+confined to the top, so the slices, the floorplan, the pins and the supply
+grid stay as released. The review of the change found five faults, and all of
+them were fixed before the layout (*Design review*, R4-1 to R4-5).
+
+Rate after a full load
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the workload spread over all 512 queues of each home, the bench measures
+6.4 G cells/s of allocation and 6.4 G cells/s of release (R37, 7463afe).
+
+The drop in throughput after saturating traffic is explained in R33 (4d2a592).
+It is the behaviour of the crossbars under a full load and not a fault of a
+unit. Once the ports' oldest requests stop naming eight different homes, the
+rate settles at 6.4 a cycle after random traffic, or at 3.6 after a slice's
+stash ran empty, until the ports drain. The interface now states this
+(*Interface of PAHRUMP-BMU*, section Sustained rate), and the bench checks
+eight a cycle after a drain. Restoring the peak without a drain needs spare
+crossbar capacity, which is left to a later release.
+
+ECO on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.0 is frozen, and ``make layout`` still rebuilds it to
+the signed-off digests (R35, 4d2a592). The change stands in ``eco/`` as
+patches, which make applies to copies under ``build/eco``, and as scripts
+that work on the routed top of release 1.0. The scripts take these steps:
+
+#. The functional patch is taken from the two syntheses by simulating the
+   next-state function of each register.
+#. The new cells are placed in free sites, with every released cell locked.
+#. Only the new logic is repaired.
+#. The touched nets are routed incrementally.
+#. The final stage of the release is run.
+
+The sign-off configuration of the ECO is ``signoff/bmu_eco.toml``. It holds
+the same locked limits, a ``[frozen]`` table whose start is the released top,
+and goals on the cells added, removed, resized and moved and on the nets
+rerouted. The goals are taken from the patch's plan. The ports, pins, outline
+and clock tree stayed frozen, and every goal was met (R37, 7463afe).
+
+==============  =============  ===========
+Goal            Limit          Release 1.1
+==============  =============  ===========
+cells added     at most 3,000  2,694
+cells removed   at most 1,200  902
+cells resized   at most 50     0
+cells moved     0              0
+nets rerouted   at most 5,000  4,574
+==============  =============  ===========
+
+The sign-off configurations of release 1.0 stay as they were.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` writes the 24 files of release 1.1 into ``build/handoff``
+(R38, 6145bba). The top's files come from the ECO layout, and the slice's are
+those of release 1.0. *Integration notes of PAHRUMP-BMU*, section Hand-off
+views, describes each file. Each corner's timing model is written in a
+session of its own. ``bist_results.txt`` holds BIST over APB on the routed
+netlists, both clean and with a fault planted in each kind of memory, with
+``BIST_MEMORIES`` read after the run (R35).
+
+Sign-off
+~~~~~~~~
+
+Release 1.1 is signed off. A whole run of ``signoff/bmu_eco.toml`` gave
+SIGNOFF PASS with ``--record`` (R37, 7463afe) and with ``--release`` (R38,
+6145bba), and the project's own checks of the top pass on the same layout
+(R35, 089e5d4). The slice is that of release 1.0, signed off in R29 and R31,
+whose reports list inputs that all equal the files of release 1.1. At the
+release ``signoff/pending`` was empty and every target was met. The peak rate
+under a full load once the ports fall out of step remains open, with no
+failing check behind it, together with the items below. Power, IR drop and
+the paths through the SRAMs are estimates, because the SRAMs have only their
+typical Liberty and abstract views.
+
+Known weaknesses and limits
+---------------------------
+
+* The top's worst setup slack in the functional and BIST modes is 0 ps, at
+  lockup latches that borrow (R37, 7463afe). A path from a slice's scan
+  output into a lockup latch arrives while the latch is open. These paths
+  carry data only in shift, where their slack was +105 ps in release 1.0
+  (R29, 01c52c6). Between flip-flops the top's flat setup slack was +19.9 ps
+  in release 1.0 (R29, 01c52c6) and is +20.0 ps in release 1.1 (R35,
+  089e5d4).
+* Under a full load the rate can settle below the peak once the ports'
+  oldest requests stop naming eight homes. It settles at 6.4 a cycle after
+  random traffic, and at 3.6 after a slice's stash ran empty while many
+  queues opened their first pages (R33, 4d2a592). The rate returns to eight
+  after a drain. Restoring it without a drain needs spare crossbar capacity,
+  which is an architectural change for a later release.
+  ``contention_unaligned``, a bench test outside the run list, keeps the
+  undrained sequence and fails at seeds 6 and 8 (R33).
+* In release 1.0 a slice's ``BIST_RESULT`` gathers the failing memories only
+  while a BIST run is in progress, and the run's closing reset clears it.
+  Release 1.1 keeps the result in ``BIST_MEMORIES``. Only stuck cells were
+  planted in the BIST runs on the netlists, in one memory at a time.
+* The ECO of release 1.1 put its 122 new registers into chains 6, 7 and 11.
+  These grow to 1,888, 1,909 and 1,919 flip-flops against 1,859 to 1,867 for
+  the other chains, so a full shift takes 52 more cycles (R35, 089e5d4).
+  Chain 6 no longer inverts, and chain 11 now does. Hold between flip-flops
+  in the test modes is +7.1 ps in flat timing at the fast corner (R35,
+  089e5d4), against +11.1 ps in release 1.0 (R29, 01c52c6), on a path of the
+  changed register crossing.
+* The in-flight flags of the BIST sequencer are cleared by a traffic reset.
+  The hold up to the closing reset already makes this clear redundant, so no
+  bench run can catch a mutant that drops the clear alone (R35).
+* Mutant survivors that no short test reaches are listed in R26, with the
+  reason found for each. They are top mutant 11 and slice mutants 29 and 103.
+  The test-mode bench does not count at a release, where the top stands at
+  28 of 30 (R31, 1282212).
+* The slice's control draw comes to 19 of 20 when the prover of the sign-off
+  command clears slice mutant 95 within its limit of 20 s, and to 18 of 20
+  when it does not (R34, 4d2a592). The mutant changes no output, which
+  ``make mutant-equiv`` proves on its own module (R34).
+* Power and IR drop rest on the SRAMs' typical views and on the
+  specification's SRAM figures, and are estimates. The sign-off drop analysis
+  feeds the power of each slice in at its straps, which puts the top's worst
+  drop at the slices. The slice's own check counts its SRAMs at their Liberty
+  power, 40.7 mW, which is above the 15.1 mW that the specification's figures
+  give at the measured fractions (R28).
+* The DRC deck of the sign-off command reads a fifth of each die's windows in
+  a run. The further draws of R30 (b94b913, 01c52c6) read other windows, and
+  not every window was read.
+* The design was 13% above the planned cell count in release 1.0 (R29,
+  01c52c6) and is 14% above it in release 1.1 (R35, 089e5d4). Most of the
+  excess is in the top, whose estimate left out the link buffers.
+* The thread count is part of the stage inputs of the slice flow, and the
+  top's stages follow the dates of their inputs. A build at another
+  ``PNR_THREADS`` therefore redoes both levels. Both GDS files are streamed
+  without dates, so a rebuild at eight threads gives the signed-off bytes
+  again (R31, 1282212, and R35, 4d2a592).
