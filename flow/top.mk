@@ -108,13 +108,36 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
 
+# A stage depends on a stamp that holds the hashes of its input files and its settings.
+# The stamp is rewritten only when these change, so a stage is redone on a change of
+# content, and never for a new date alone. The fourth argument lists files that are hashed
+# but never made, such as the database that a stage writes beside its DEF.
+STAMPS := $(TOP_BUILD)/stamps
 
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(4) && echo '$(strip $(3))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@: inputs changed"; fi
+endef
+
+# what the layout stages read
+LOAD_FILES = flow/top_load.tcl $(SLICE_LEF) $(SLICE_LIB)
+TIMING_FILES = flow/timing.tcl $(SDC_FILE)
+LOAD_SETTINGS = $(LEF_FILES) $(LIB_FILES) $(PNR_DONT_USE) $(SIGNOFF_MODE) $(PNR_THREADS)
+CORNER_FILES = $(LOAD_FILES) $(SLICE_FAST_LIB) $(TIMING_FILES) flow/top_report.tcl
+CORNER_SETTINGS = $(TIMING_CORNERS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LEF_FILES) $(PNR_DONT_USE) $(SIGNOFF_MODE) \
+  $(PNR_THREADS)
+
+.DELETE_ON_ERROR:
 .PHONY: top-synth top-abstract top-floorplan top-picture top-power-sources top-channels top-scan top-place \
-  top-cts top-global-route top-route top-final top-final-picture top-scan-check top-early top-clean
+  top-cts top-global-route top-route top-final top-final-picture top-scan-check top-early top-clean FORCE
 
 top-synth: $(TOP_BUILD)/synth/bmu.v
 
-$(TOP_BUILD)/synth/bmu.v: tools/top_synth.tcl $(TOP_RTL) $(SDC_FILE) $(SLICE_LIB)
+$(eval $(call content_stamp,$(STAMPS)/synth.sha,tools/top_synth.tcl $(TOP_RTL) $(SDC_FILE) $(SLICE_LIB) $(SLICE_LEF),\
+  $(SYNTH_THREADS) $(SYNTH_EFFORT) $(SIGNOFF_HOME) $(SLOW_LIBS) $(TECH_LEF) $(SC_LEF) $(SYNTH_DONT_USE)))
+$(TOP_BUILD)/synth/bmu.v: $(STAMPS)/synth.sha
 	mkdir -p $(TOP_BUILD)/synth
 	SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_SDC=$(SDC_FILE) SIGNOFF_HOME=$(SIGNOFF_HOME) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SLICE_LIB)" \
@@ -125,14 +148,18 @@ $(TOP_BUILD)/synth/bmu.v: tools/top_synth.tcl $(TOP_RTL) $(SDC_FILE) $(SLICE_LIB
 
 top-abstract: $(ABSTRACT_DIR)/bmu_slice.lef
 
-$(ABSTRACT_DIR)/bmu_slice.lef $(ABSTRACT_DIR)/bmu_slice.lib: scripts/top_slice_abstract.py rtl/bmu_slice.sv rtl/bmu_pkg.sv $(SLICE_RECORD)
+$(eval $(call content_stamp,$(STAMPS)/abstract.sha,scripts/top_slice_abstract.py rtl/bmu_slice.sv rtl/bmu_pkg.sv $(SLICE_RECORD)))
+$(ABSTRACT_DIR)/bmu_slice.lef $(ABSTRACT_DIR)/bmu_slice.lib: $(STAMPS)/abstract.sha
 	mkdir -p $(ABSTRACT_DIR)
 	python3 scripts/top_slice_abstract.py $(if $(SLICE_RECORD),--record $(SLICE_RECORD)) \
 	  --lef $(ABSTRACT_DIR)/bmu_slice.lef --lib $(ABSTRACT_DIR)/bmu_slice.lib
 
 top-floorplan: $(FLOORPLAN_DIR)/bmu_floorplan.def
 
-$(FLOORPLAN_DIR)/bmu_floorplan.def: flow/top_floorplan.tcl $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB)
+$(eval $(call content_stamp,$(STAMPS)/floorplan.sha,flow/top_floorplan.tcl flow/load.tcl $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB),\
+  $(PLACE_SITE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(CHANNEL_WIDTH) \
+  $(BUMP_PITCH) $(PLATFORM_DIR) $(LOAD_SETTINGS)))
+$(FLOORPLAN_DIR)/bmu_floorplan.def: $(STAMPS)/floorplan.sha
 	mkdir -p $(FLOORPLAN_DIR)
 	RESULTS_DIR=$(FLOORPLAN_DIR) $(call PNR_RUN,flow/top_floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 
@@ -156,16 +183,22 @@ build/top_floorplan_notes.txt: $(FLOORPLAN_DIR)/bmu_floorplan.def scripts/top_ch
 # scan flops, a first placement and the chains by location
 top-scan: $(SCAN_DIR)/bmu_scan_stitch.odb
 
-$(SCAN_DIR)/bmu_scan_swap.odb: flow/top_scan_swap.tcl flow/top_load.tcl $(FLOORPLAN_DIR)/bmu_floorplan.def
+$(eval $(call content_stamp,$(STAMPS)/scan_swap.sha,flow/top_scan_swap.tcl $(LOAD_FILES) $(FLOORPLAN_DIR)/bmu_floorplan.def,\
+  $(SCAN_FLOPS) $(LOAD_SETTINGS),$(FLOORPLAN_DIR)/bmu_floorplan.odb))
+$(SCAN_DIR)/bmu_scan_swap.odb: $(STAMPS)/scan_swap.sha
 	mkdir -p $(SCAN_DIR)
 	RESULTS_DIR=$(SCAN_DIR) INPUT_ODB=$(FLOORPLAN_DIR)/bmu_floorplan.odb \
 	  $(call PNR_RUN,flow/top_scan_swap.tcl,$(SCAN_DIR)/scan_swap.log)
 
-$(SCAN_DIR)/bmu_global_place.odb: flow/top_global_place.tcl $(SCAN_DIR)/bmu_scan_swap.odb $(SDC_FILE)
+$(eval $(call content_stamp,$(STAMPS)/global_place.sha,flow/top_global_place.tcl $(LOAD_FILES) $(TIMING_FILES) \
+  $(SCAN_DIR)/bmu_scan_swap.odb,$(PLACE_DENSITY) $(LOAD_SETTINGS)))
+$(SCAN_DIR)/bmu_global_place.odb: $(STAMPS)/global_place.sha
 	RESULTS_DIR=$(SCAN_DIR) INPUT_ODB=$(SCAN_DIR)/bmu_scan_swap.odb \
 	  $(call PNR_RUN,flow/top_global_place.tcl,$(SCAN_DIR)/global_place.log)
 
-$(SCAN_DIR)/bmu_scan_stitch.odb: flow/top_scan_stitch.tcl $(SCAN_DIR)/bmu_global_place.odb $(SLICE_CHAINS)
+$(eval $(call content_stamp,$(STAMPS)/scan_stitch.sha,flow/top_scan_stitch.tcl $(LOAD_FILES) $(SCAN_DIR)/bmu_global_place.odb \
+  $(SLICE_CHAINS),$(SCAN_CHAINS) $(LOCKUP_LATCH) $(LOAD_SETTINGS)))
+$(SCAN_DIR)/bmu_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 	RESULTS_DIR=$(SCAN_DIR) INPUT_ODB=$(SCAN_DIR)/bmu_global_place.odb \
 	  $(call PNR_RUN,flow/top_scan_stitch.tcl,$(SCAN_DIR)/scan_stitch.log)
 
@@ -174,7 +207,9 @@ $(SCAN_HANDOFF): $(SCAN_DIR)/bmu_scan_stitch.odb
 
 top-place: $(PLACE_DIR)/bmu_place.def
 
-$(PLACE_DIR)/bmu_place.def: flow/top_place.tcl $(SCAN_DIR)/bmu_scan_stitch.odb $(SDC_FILE)
+$(eval $(call content_stamp,$(STAMPS)/place.sha,flow/top_place.tcl $(LOAD_FILES) $(TIMING_FILES) $(SCAN_DIR)/bmu_scan_stitch.odb,\
+  $(PLACE_DENSITY) $(SETUP_WNS_LIMIT) $(LOAD_SETTINGS)))
+$(PLACE_DIR)/bmu_place.def: $(STAMPS)/place.sha
 	mkdir -p $(PLACE_DIR)
 	RESULTS_DIR=$(PLACE_DIR) INPUT_ODB=$(SCAN_DIR)/bmu_scan_stitch.odb \
 	  $(call PNR_RUN,flow/top_place.tcl,$(PLACE_DIR)/place.log)
@@ -183,8 +218,10 @@ $(PLACE_DIR)/bmu_place.def: flow/top_place.tcl $(SCAN_DIR)/bmu_scan_stitch.odb $
 # clock tree and repair at both corners
 top-cts: $(CTS_DIR)/bmu_cts.def
 
-$(CTS_DIR)/bmu_cts.def: flow/top_cts.tcl flow/clock_buffers.tcl flow/top_test_hold.tcl flow/top_report.tcl $(PLACE_DIR)/bmu_place.def \
-  $(SDC_FILE) $(SLICE_FAST_LIB)
+$(eval $(call content_stamp,$(STAMPS)/cts.sha,flow/top_cts.tcl flow/clock_buffers.tcl flow/top_test_hold.tcl $(CORNER_FILES) \
+  $(PLACE_DIR)/bmu_place.def,$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) \
+  $(SETUP_MARGIN) $(HOLD_MARGIN) $(TEST_HOLD_MARGIN) $(CORNER_SETTINGS),$(PLACE_DIR)/bmu_place.odb))
+$(CTS_DIR)/bmu_cts.def: $(STAMPS)/cts.sha
 	mkdir -p $(CTS_DIR)
 	RESULTS_DIR=$(CTS_DIR) INPUT_ODB=$(PLACE_DIR)/bmu_place.odb CORNERS="$(TIMING_CORNERS)" \
 	  $(call PNR_RUN,flow/top_cts.tcl,$(CTS_DIR)/cts.log)
@@ -195,7 +232,10 @@ $(CTS_DIR)/bmu_cts.def: flow/top_cts.tcl flow/clock_buffers.tcl flow/top_test_ho
 # global route and the channels' share of its overflow
 top-global-route: $(ROUTE_DIR)/bmu_global_route.def $(ROUTE_DIR)/channel_overflow.txt
 
-$(ROUTE_DIR)/bmu_global_route.def: flow/top_global_route.tcl flow/top_report.tcl $(CTS_DIR)/bmu_cts.def
+$(eval $(call content_stamp,$(STAMPS)/global_route.sha,flow/top_global_route.tcl $(CORNER_FILES) $(CTS_DIR)/bmu_cts.def,\
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+  $(CORNER_SETTINGS),$(CTS_DIR)/bmu_cts.odb))
+$(ROUTE_DIR)/bmu_global_route.def: $(STAMPS)/global_route.sha
 	mkdir -p $(ROUTE_DIR)
 	RESULTS_DIR=$(ROUTE_DIR) INPUT_ODB=$(CTS_DIR)/bmu_cts.odb CORNERS="$(TIMING_CORNERS)" \
 	  $(call PNR_RUN,flow/top_global_route.tcl,$(ROUTE_DIR)/global_route.log)
@@ -209,7 +249,9 @@ $(ROUTE_DIR)/channel_overflow.txt: $(ROUTE_DIR)/bmu_global_route.def scripts/top
 
 top-route: $(ROUTE_DIR)/bmu_route.def
 
-$(ROUTE_DIR)/bmu_route.def: flow/top_detail_route.tcl flow/top_report.tcl $(ROUTE_DIR)/bmu_global_route.def
+$(eval $(call content_stamp,$(STAMPS)/route.sha,flow/top_detail_route.tcl $(CORNER_FILES) $(ROUTE_DIR)/bmu_global_route.def,\
+  $(DRC_ITERATIONS) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CORNER_SETTINGS),$(ROUTE_DIR)/bmu_global_route.odb))
+$(ROUTE_DIR)/bmu_route.def: $(STAMPS)/route.sha
 	RESULTS_DIR=$(ROUTE_DIR) INPUT_ODB=$(ROUTE_DIR)/bmu_global_route.odb CORNERS="$(TIMING_CORNERS)" \
 	  $(call PNR_RUN,flow/top_detail_route.tcl,$(ROUTE_DIR)/detail_route.log)
 	cat $(ROUTE_DIR)/route_summary.txt
@@ -217,15 +259,20 @@ $(ROUTE_DIR)/bmu_route.def: flow/top_detail_route.tcl flow/top_report.tcl $(ROUT
 # fill, the final DEF and parasitics, then the GDS with the cells' and the slice's layouts
 top-final: $(FINAL_DIR)/bmu.gds
 
-$(FINAL_DIR)/bmu.def: flow/top_final.tcl flow/top_report.tcl $(ROUTE_DIR)/bmu_route.def
+FINAL_SETTINGS = $(FILL_CELLS) $(TAP_CELL) $(RCX_RULES) $(SETUP_MARGIN) $(CORNER_SETTINGS)
+$(eval $(call content_stamp,$(STAMPS)/final.sha,flow/top_final.tcl $(CORNER_FILES) $(ROUTE_DIR)/bmu_route.def,\
+  $(FINAL_SETTINGS),$(ROUTE_DIR)/bmu_route.odb))
+$(FINAL_DIR)/bmu.def: $(STAMPS)/final.sha
 	mkdir -p $(FINAL_DIR)
 	RESULTS_DIR=$(FINAL_DIR) INPUT_ODB=$(ROUTE_DIR)/bmu_route.odb CORNERS="$(TIMING_CORNERS)" \
 	  $(call PNR_RUN,flow/top_final.tcl,$(FINAL_DIR)/final.log)
 	cat $(FINAL_DIR)/final_summary.txt
 
 # without the slice's layout the top is streamed alone, the slices as empty cells
-$(FINAL_DIR)/bmu.gds: $(FINAL_DIR)/bmu.def scripts/top_gds.py $(SLICE_GDS)
-	python3 scripts/top_gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) \
+GDS_SETTINGS = $(KLAYOUT_TECH) $(LEF_FILES) $(CELL_GDS)
+$(eval $(call content_stamp,$(STAMPS)/gds.sha,$(FINAL_DIR)/bmu.def scripts/top_gds.py $(SLICE_LEF) $(SLICE_GDS),$(GDS_SETTINGS)))
+$(FINAL_DIR)/bmu.gds: $(STAMPS)/gds.sha
+	python3 scripts/top_gds.py --def $(FINAL_DIR)/bmu.def --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) \
 	  --gds $(CELL_GDS) $(SLICE_GDS) $(if $(SLICE_GDS),,--empty bmu_slice) --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	cat $(FINAL_DIR)/gds.log
@@ -271,15 +318,24 @@ TOP_VIEW_SDC := $(TOP_VIEWS)/bmu_views.sdc
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/bmu.lef $(TOP_VIEWS)/bmu_slow.lib $(TOP_VIEWS)/bmu_fast.lib
 
-$(TOP_VIEW_SDC): $(SDC_FILE)
+$(eval $(call content_stamp,$(STAMPS)/view_sdc.sha,$(SDC_FILE)))
+$(TOP_VIEW_SDC): $(STAMPS)/view_sdc.sha
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' $(SDC_FILE) > $@
 
-$(TOP_VIEWS)/bmu_%.lib: $(FINAL_DIR)/bmu.def $(TOP_VIEW_SDC) flow/top_views.tcl
+VIEW_FILES = flow/top_views.tcl flow/top_load.tcl flow/timing.tcl $(TOP_VIEW_SDC) $(SLICE_LEF) $(FINAL_DIR)/bmu.def
+VIEW_SETTINGS = $(LEF_FILES) $(PNR_DONT_USE) $(SIGNOFF_MODE) $(PNR_THREADS)
+$(eval $(call content_stamp,$(STAMPS)/view_slow.sha,$(VIEW_FILES) $(SLICE_LIB),slow $(SLOW_LIB_FILES) $(VIEW_SETTINGS),\
+  $(FINAL_DIR)/bmu.odb $(FINAL_DIR)/bmu.spef))
+$(eval $(call content_stamp,$(STAMPS)/view_fast.sha,$(VIEW_FILES) $(SLICE_FAST_LIB),fast $(FAST_LIB_FILES) $(VIEW_SETTINGS),\
+  $(FINAL_DIR)/bmu.odb $(FINAL_DIR)/bmu.spef))
+$(TOP_VIEWS)/bmu_%.lib: $(STAMPS)/view_%.sha
 	CORNERS=$* SDC_FILE=$(TOP_VIEW_SDC) INPUT_ODB=$(FINAL_DIR)/bmu.odb INPUT_SPEF=$(FINAL_DIR)/bmu.spef VIEW_LIB=$@ \
 	  $(call PNR_RUN,flow/top_views.tcl,$(TOP_VIEWS)/view_$*.log) > /dev/null
 
-$(TOP_VIEWS)/bmu.lef: $(FINAL_DIR)/bmu.def flow/top_abstract.tcl
+$(eval $(call content_stamp,$(STAMPS)/view_lef.sha,flow/top_abstract.tcl $(LOAD_FILES) $(FINAL_DIR)/bmu.def,$(LOAD_SETTINGS),\
+  $(FINAL_DIR)/bmu.odb))
+$(TOP_VIEWS)/bmu.lef: $(STAMPS)/view_lef.sha
 	@mkdir -p $(@D)
 	INPUT_ODB=$(FINAL_DIR)/bmu.odb VIEW_LEF=$@ $(call PNR_RUN,flow/top_abstract.tcl,$(TOP_VIEWS)/abstract.log) > /dev/null
 
