@@ -225,6 +225,89 @@ add_pdn_connect -grid memories -layers {M5 M6} -cut_pitch {0.08 0.322}
 
 pdngen
 
+# rows cut off from the straps
+# A row that a macro's halo cuts short can begin just below the first M5 strap above the
+# macro, and then one of its rails rises to the straps only microns away. The cells there
+# draw their current along the M1 and M2 rails, which gave the worst drop at the 1 GHz
+# grade's power. Where CUT_OFF_ROWS is set to block, the part of a row farther than
+# RAIL_REACH um from a via on either of its rails takes a placement blockage.
+if {[info exists ::env(CUT_OFF_ROWS)] && $::env(CUT_OFF_ROWS) eq "block"} {
+  source $::env(FLOW_DIR)/clock_buffers.tcl
+  set power_taps [rail_taps VDD]
+  set ground_taps [rail_taps VSS]
+  set reach [expr {round($::env(RAIL_REACH) * $dbu)}]
+  # the taps and end caps that tapcell has placed stay outside the blockages
+  set row_cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell_box [$inst getBBox]
+    dict lappend row_cells [$cell_box yMin] [list [$cell_box xMin] [$cell_box xMax]]
+  }
+
+  set blocked 0
+  set blocked_width 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set uncovered [list [list [$box xMin] [$box xMax]]]
+    foreach rail [list [$box yMin] [$box yMax]] {
+      set taps {}
+      foreach rail_taps [list $power_taps $ground_taps] {
+        if {[dict exists $rail_taps $rail]} {
+          set taps [concat $taps [dict get $rail_taps $rail]]
+        }
+      }
+      foreach tap $taps {
+        set left [expr {$tap - $reach}]
+        set right [expr {$tap + $reach}]
+        set rest {}
+        foreach span $uncovered {
+          lassign $span x1 x2
+          if {$right <= $x1 || $left >= $x2} {
+            lappend rest $span
+            continue
+          }
+          if {$left > $x1} {
+            lappend rest [list $x1 $left]
+          }
+          if {$right < $x2} {
+            lappend rest [list $right $x2]
+          }
+        }
+        set uncovered $rest
+      }
+    }
+    if {[dict exists $row_cells [$box yMin]]} {
+      foreach cell [dict get $row_cells [$box yMin]] {
+        lassign $cell left right
+        set rest {}
+        foreach span $uncovered {
+          lassign $span x1 x2
+          if {$right <= $x1 || $left >= $x2} {
+            lappend rest $span
+            continue
+          }
+          if {$left > $x1} {
+            lappend rest [list $x1 $left]
+          }
+          if {$right < $x2} {
+            lappend rest [list $right $x2]
+          }
+        }
+        set uncovered $rest
+      }
+    }
+    foreach span $uncovered {
+      lassign $span x1 x2
+      if {$x2 - $x1 < $dbu} continue
+      odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]
+      incr blocked
+      incr blocked_width [expr {$x2 - $x1}]
+    }
+  }
+  puts [format "floorplan: %d row parts, %.1f um in all, beyond %s um of a rail's via are blocked" \
+    $blocked [expr {double($blocked_width) / $dbu}] $::env(RAIL_REACH)]
+}
+
 # pins
 # every port on the north edge, on M5, grouped by link in this order
 set pin_groups {

@@ -32,14 +32,22 @@ LAYOUT_HOOK := tools/grade_layout.tcl
 M8_STRAP_WIDTH := 1.8
 M9_STRAP_WIDTH := 4.4
 
+# no cells where a row's rails rise to the straps only more than 8 um away
+CUT_OFF_ROWS := block
+RAIL_REACH := 8
+
+# the registers behind the ingress and release inputs are clocked three tree levels early
+PORT_CLOCK_LEVELS := 3
+
 SLICE_SETTINGS = B=$(GRADE_SLICE) SDC_FILE=constraints/bmu_slice_1ghz.sdc CORE_WIDTH=$(RELEASED_CORE_WIDTH) \
+  CUT_OFF_ROWS=$(CUT_OFF_ROWS) RAIL_REACH=$(RAIL_REACH) \
   "CTS_BUFFERS=$(SLICE_CLOCK_BUFFERS)" CTS_ROOT_BUFFER=$(SLICE_CLOCK_ROOT) \
   PNR_THREADS=$(GRADE_SLICE_THREADS) SYNTH_THREADS=$(GRADE_SLICE_THREADS)
 TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP) SDC_FILE=constraints/bmu_1ghz.sdc TOP_RTL="$(GRADE_RTL)" \
   SLICE_VIEWS=$(GRADE_SLICE)/views SLICE_CHAINS=$(GRADE_SLICE)/scan_chains.txt \
   SLICE_GDS=$(GRADE_SLICE)/final.gds SLICE_RECORD=$(GRADE_SLICE)/floorplan.txt \
   "CTS_BUFFERS=$(TOP_CLOCK_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CLOCK_ROOT) LAYOUT_HOOK=$(LAYOUT_HOOK) \
-  M8_STRAP_WIDTH=$(M8_STRAP_WIDTH) M9_STRAP_WIDTH=$(M9_STRAP_WIDTH) \
+  M8_STRAP_WIDTH=$(M8_STRAP_WIDTH) M9_STRAP_WIDTH=$(M9_STRAP_WIDTH) PORT_CLOCK_LEVELS=$(PORT_CLOCK_LEVELS) \
   PNR_THREADS=$(GRADE_TOP_THREADS) SYNTH_THREADS=$(GRADE_TOP_THREADS)
 
 .PHONY: grade-src grade-copies grade-slice grade-slice-place grade-slice-views grade-top grade-layout
