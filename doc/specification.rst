@@ -728,3 +728,165 @@ pitch over their logic. A clock buffer switches every cycle, so each one is
 placed where its row's rails rise to the M5 straps. At the open end of a row
 that a macro's halo cuts off, two clock buffers gave the slice's worst drop
 (1.0%) through the M1 and M2 rails alone.
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade is a second implementation of release 1.1's function with the
+core clock ``clk`` at 1.0 ns. Both levels are laid out anew in the outline, the
+pins and the bumps of the 800 MHz grade, so that the chip can take either grade
+without a change to its floorplan. ``pclk`` stays at 10 ns and the scan clocks
+at 5 ns. The ports' outside delays are fixed in time by the requirements, so
+ingress keeps 560 ps and release 625 ps of the shorter cycle. Every other target
+is that of the 800 MHz grade, the rate at 1.25 times the figures stated at
+800 MHz (8.0 G cells a second each way) and the allocation latency within 9
+cycles. The RTL and the pipeline are release 1.1's, so the latency stays at 6
+cycles.
+
+Both levels keep the timing conditions of the 800 MHz grade: 40 ps of setup
+and 10 ps of hold uncertainty, derates of 5% either way on cells and wires, and
+10% either way on the SRAMs, whose views are typical only.
+
+Page-state update
+~~~~~~~~~~~~~~~~~
+
+The one-cycle loop of each page-state bank runs from the SRAM's read data
+through correction and the update to the result register R. The SRAM's view
+gives 218 ps from clock to output and 50 ps of setup at typical, which the
+derate takes to about 240 and 55 ps. At 1.25 ns the loop left 44 ps of slack,
+and its logic and wires took about 886 ps between the SRAM's output and R, with
+the SRAM clocked 43 ps after R. At 1.0 ns, with the SRAM and R clocked
+together, the same logic gets about 690 ps (1,000 less 40 of uncertainty, 240
+from clock to output and 30 of setup), a cut of about 22% that must come from
+cells and wires alone. These figures rest on the SRAM's typical view and are
+estimates.
+
+The cones from the eight SRAMs' read data to the banks' registers hold 3,313
+of the slice's 18,675 cells (17.7%, counted by ``scripts/bank_cones.py`` on the
+placed trial). All of them could take SLVT cells and the slice would stay under
+the cap of 32%, so the cut needs no change of RTL. Synthesis and repair choose
+the threshold voltage of each cell by its slack, and the share is counted after
+placement and at sign-off.
+
+Links and slice pins
+~~~~~~~~~~~~~~~~~~~~
+
+A link still has a register at each end. Towards the slice, the top's link
+register (about 70 ps from clock to output at SS) drives up to 350 um of
+repeated wire, and the longest links run from T at the inside corner to the
+slices at both ends of the L, slice 7 in the north-west and slice 3 in the
+east. With SLVT repeaters of the BUFx6f class every 60 to 80 um on M4 to M7, such
+a wire takes about 190 ps. The spread between the top's and the slice's clock
+trees is smaller than at 800 MHz, because both trees are built of SLVT
+buffers, so the slice's pins take 400 ps on either side of the edge (450 ps at
+800 MHz). The slice keeps 560 ps of the cycle, less uncertainty, for its first
+or last stage. The slice's pins stay where the 800 MHz grade has them, all on
+the link edge, since the top's channels are planned for that order.
+
+At 800 MHz the top's repair bought the cheapest repeaters that met the cycle,
+strings of BUFx2 and BUFx4 cells 60 to 70 um apart, which took 600 to 680 ps on
+a link to slice 2. The grade's repair is told that speed is worth more area
+(1% of the period for 20% of a repair's area), which buys the stronger
+repeaters on the same wires. The core of the top has room: its cells take a
+third of it.
+
+Clock insertion and on-chip variation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port's delay counts from the clock's arrival at the register nearest the
+mean arrival of the tree, and the derates act on both clock paths, so a port
+path loses about a tenth of the insertion delay at setup and needs about a
+tenth of it at hold. At 800 MHz the top's insertion delay was 753 ps at SS,
+which cost about 75 ps of each port path's cycle. The grade builds both trees
+of SLVT buffers (BUFx4, BUFx8 and BUFx12 at the top, BUFx12f at the root of the
+slice's tree), which cuts the slice's insertion from about 205 to about 150 ps
+and the top's to about 600 ps at SS.
+
+Port budgets
+~~~~~~~~~~~~
+
+With 560 and 625 ps outside and 40 ps of uncertainty, the block keeps 400 ps
+of an ingress path and 335 ps of a release path, less about 60 ps of derated
+insertion. Both end in registers at T's edge: ingress at the south
+edge, release at the west edge at the mouth of the middle channel, so the wire
+from the pins is short and the time goes to the logic of the port buffers.
+
+At the fast corner these registers stand later against the reference than at
+the slow corner, and with an input's least delay of 0 their hold needs buffers
+that cost more than the slow corner's setup leaves: the first trial placed up
+to nine hold buffers (220 ps at SS) on a release path. The registers behind
+the ingress and release inputs are therefore clocked three levels earlier in
+the top's tree, from buffers of their own beside them. Their hold then needs
+no padding that setup cannot pay, and the stage after them gains the same time.
+
+Hold
+~~~~
+
+SLVT cells are faster at the fast corner too, so hold is repaired at both
+corners from the tree on, with 5 ps of margin in the slice and 10 ps at the top
+as at 800 MHz, and 25 ps at the top in the test modes. Flat timing across the
+hierarchy reads hold inside a slice 4 to 6 ps worse than the slice alone, which
+the slice's margin covers.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The shares stay 0.8% in the slice and 1.6% at the top at the workload's peak
+power, now the power at 1 GHz. Scaled by the clock alone, the slice's 0.590%
+becomes about 0.74% and the top's 1.336% about 1.67%, before the leakage of the
+SLVT cells. Both are estimates, since the SRAMs' power for IR (3, 4 and 5 mW
+for an accessed SRAM at 800 MHz) is taken 1.25 times higher at 1 GHz, an energy
+per access that the typical view does not state.
+
+In the slice the first trial read 1.22% on a row that a macro's halo cuts
+short. Its lower rail reached the M5 straps only 14 um away, because the strap
+above the macro starts half a micron above the row. The grade blocks every part
+of a row that lies more than 8 um from a via on one of its rails, 137 parts and
+180 um of row in all.
+
+At the top the drop lies in the M8 and M9 sheets above the slices, which carry
+each slice's whole current. Under the same bumps and on the same layers the
+grade widens the M9 straps from 3.2 to 4.4 um, three to a 16 um pad, and the M8
+straps from 1.6 to 1.8 um every 5.4 um.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Each level may take SLVT cells for at most 32% of its cells. Synthesis maps to
+all three threshold voltages with RVT first, which gives the flip-flops, and
+repair swaps cells by slack. The clock trees are SLVT. The share is counted
+after placement and on the routed layout.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - 800 MHz grade
+     - 1 GHz grade
+   * - core clock
+     - 1.25 ns
+     - 1.0 ns
+   * - slice port delay
+     - 450 ps
+     - 400 ps
+   * - ingress and release ports, outside
+     - 560 and 625 ps
+     - 560 and 625 ps
+   * - ingress and release ports, inside, less uncertainty
+     - 650 and 585 ps
+     - 400 and 335 ps
+   * - clock crossing and asynchronous resets
+     - 1.25 ns
+     - 1.0 ns
+   * - page-state loop, logic and wires (estimate)
+     - about 886 ps
+     - about 690 ps
+   * - static IR drop, slice and top
+     - 0.8% and 1.6%
+     - 0.8% and 1.6%
+   * - SLVT share of each level
+     - 32%
+     - 32%
