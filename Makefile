@@ -6,7 +6,7 @@ include tools/tools.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci function bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test model early early-slice early-top signoff \
+.PHONY: ci function function-1ghz early-slice-1ghz early-1ghz bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test model early early-slice early-top signoff \
   slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views top-synth top-place \
   mutant-equiv mutant-equiv-test early-eco
 
@@ -20,6 +20,14 @@ function:
 	$(SIGNOFF) run signoff/bmu.toml --only lock,design --out $(SIGNOFF_OUT)/function-release -j $(SIGNOFF_CORES)
 	$(MAKE) -f eco/eco.mk eco-src
 	$(SIGNOFF) run signoff/bmu_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
+	$(MAKE) function-1ghz
+
+# the 1 GHz grade's sources are release 1.1's with the grade's bench patch, and its bench
+# runs at 1.0 ns; its coverage and mutants run in the whole sign-off of the grade
+function-1ghz:
+	$(MAKE) -f grade/grade.mk grade-copies
+	$(SIGNOFF) run signoff/bmu_slice_1ghz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-slice-1ghz -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bmu_1ghz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-1ghz -j $(SIGNOFF_CORES)
 
 # bench runs of our own, in Verilator and in the event-driven simulator, the test-mode
 # bench, and the failure tests of the SRAM batch check and the test-mode bench
@@ -43,7 +51,7 @@ top-synth top-place:
 	$(MAKE) -f flow/top.mk $@
 
 # constraints and taps before routing, on each level
-early: early-slice early-top early-eco
+early: early-slice early-top early-eco early-slice-1ghz early-1ghz
 
 early-slice: slice-place
 	$(SIGNOFF) run signoff/bmu_slice.toml --early build/bmu_slice/placed.def --out $(SIGNOFF_OUT)/early-bmu_slice -j $(SIGNOFF_CORES)
@@ -57,28 +65,57 @@ early-eco: slice-views
 	$(MAKE) -f eco/eco.mk eco-synth
 	$(SIGNOFF) run signoff/bmu_eco.toml --early build/eco/bmu/synth/bmu.v --out $(SIGNOFF_OUT)/early-bmu_eco -j $(SIGNOFF_CORES)
 
-# whole sign-off of every level, with the project's own checks beside it, for release 1.0
-# and for the ECO of release 1.1 on its routed top; make -k signoff runs every part and
-# reports each failure
-.PHONY: layout eco-layout signoff signoff-slice signoff-top signoff-eco own-checks eco-own-checks handoff
+# the 1 GHz grade: the slice on its placed database, the top on its synthesis with the
+# grade slice's views
+early-slice-1ghz:
+	$(MAKE) -f grade/grade.mk grade-slice-place
+	$(SIGNOFF) run signoff/bmu_slice_1ghz.toml --early build/1ghz/bmu_slice/placed.def --out $(SIGNOFF_OUT)/early-bmu_slice_1ghz -j $(SIGNOFF_CORES)
 
+early-1ghz:
+	$(MAKE) -f grade/grade.mk grade-top-synth
+	$(SIGNOFF) run signoff/bmu_1ghz.toml --early build/1ghz/bmu/synth/bmu.v --out $(SIGNOFF_OUT)/early-bmu_1ghz -j $(SIGNOFF_CORES)
+
+# whole sign-off of every level of every release, with the project's own checks beside
+# them: release 1.0, the ECO of release 1.1 on its routed top, and the 1 GHz grade. Up to
+# three parts run side by side, each sign-off at SIGNOFF_LEVEL_CORES threads, and make -k
+# signoff runs every part and reports each failure.
+SIGNOFF_PARTS := 3
+SIGNOFF_LEVEL_CORES := 4
+
+.PHONY: layout eco-layout grade-layout signoff signoff-parts signoff-slice signoff-top signoff-eco \
+  signoff-slice-1ghz signoff-1ghz own-checks eco-own-checks grade-own-checks handoff
+
+# the signed-off GDS of release 1.0 comes from eight threads at both levels
 layout:
-	$(MAKE) -f flow/flow.mk slice-all
-	$(MAKE) -f flow/top.mk top-final top-views
+	$(MAKE) -f flow/flow.mk slice-all PNR_THREADS=8 SYNTH_THREADS=8
+	$(MAKE) -f flow/top.mk top-final top-views PNR_THREADS=8 SYNTH_THREADS=8
 
 eco-layout: layout
 	$(MAKE) -f eco/eco.mk eco-src eco-layout
 
-signoff: signoff-slice signoff-top signoff-eco own-checks eco-own-checks
+grade-layout:
+	$(MAKE) -f grade/grade.mk grade-src grade-layout
+
+signoff:
+	$(MAKE) -j $(SIGNOFF_PARTS) signoff-parts
+
+signoff-parts: signoff-slice signoff-top signoff-eco signoff-slice-1ghz signoff-1ghz own-checks eco-own-checks \
+  grade-own-checks
 
 signoff-slice: layout
-	$(SIGNOFF) run signoff/bmu_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bmu_slice.toml -j $(SIGNOFF_LEVEL_CORES)
 
 signoff-top: signoff-slice
-	$(SIGNOFF) run signoff/bmu.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bmu.toml -j $(SIGNOFF_LEVEL_CORES)
 
 signoff-eco: signoff-slice eco-layout
-	$(SIGNOFF) run signoff/bmu_eco.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bmu_eco.toml -j $(SIGNOFF_LEVEL_CORES)
+
+signoff-slice-1ghz: grade-layout
+	$(SIGNOFF) run signoff/bmu_slice_1ghz.toml -j $(SIGNOFF_LEVEL_CORES)
+
+signoff-1ghz: signoff-slice-1ghz
+	$(SIGNOFF) run signoff/bmu_1ghz.toml -j $(SIGNOFF_LEVEL_CORES)
 
 own-checks: layout
 	$(MAKE) -f flow/flow.mk slice-check slice-equiv-final
@@ -91,10 +128,13 @@ own-checks: layout
 
 # the same checks of the top on the ECO's layout of release 1.1, with the released slice,
 # whose power in shift and BIST comes from the release's analysis of it
-.PHONY: eco-own-checks
 eco-own-checks: eco-layout
 	$(MAKE) -f flow/analysis.mk ir-shift-slice ir-bist-slice
 	$(MAKE) -f eco/checks.mk eco-own-checks
+
+# the same checks on both levels of the 1 GHz grade
+grade-own-checks: grade-layout
+	$(MAKE) -f grade/checks.mk grade-own-checks
 
 # pictures of both routed levels for the documents, the top's of release 1.1
 .PHONY: pictures

@@ -847,7 +847,9 @@ of a row that lies more than 8 um from a via on one of its rails, 137 parts and
 At the top the drop lies in the M8 and M9 sheets above the slices, which carry
 each slice's whole current. Under the same bumps and on the same layers the
 grade widens the M9 straps from 3.2 to 4.4 um, three to a 16 um pad, and the M8
-straps from 1.6 to 1.8 um every 5.4 um.
+straps from 1.6 to 1.7 um every 5.4 um. Straps over 1 um wide need 1 um of
+space on M8 and M9, so 1.7 um is the widest that the M8 pitch takes (a first
+build at 1.8 um broke the spacing rule on all 136 M8 pairs).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

@@ -29,7 +29,7 @@ TOP_CLOCK_ROOT := BUFx12_ASAP7_75t_SL
 LAYOUT_HOOK := tools/grade_layout.tcl
 
 # wider M8 and M9 straps at the top for the grade's higher power, under the same bumps
-M8_STRAP_WIDTH := 1.8
+M8_STRAP_WIDTH := 1.7
 M9_STRAP_WIDTH := 4.4
 
 # no cells where a row's rails rise to the straps only more than 8 um away
