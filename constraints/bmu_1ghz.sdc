@@ -139,16 +139,21 @@ if {$mode in {func bist}} {
 # resets
 # rst_n and presetn are asynchronous and enter two-stage synchronizers, which
 # test_mode bypasses in shift and capture. The tester moves them only between
-# patterns, so one bound serves every mode.
-# each reset pin's paths are bounded to one clk cycle without clock latency
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# patterns. The bound is one clk cycle without clock latency in func and bist, and the
+# 800 MHz grade's 1250 ps in shift and capture, whose clocks are unchanged.
+if {$mode in {func bist}} {
+  set reset_bound 1000
+} else {
+  set reset_bound 1250
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # an asynchronous input has no edge for a hold check to count from
 set_false_path -hold -from [get_ports {rst_n presetn}]
 if {$mode in {shift capture}} {
   # in the test modes the bypass takes presetn to the APB outputs without a register,
   # where the requester's half cycle would leave the bound below zero. That path keeps
   # the same cycle up to the pin.
-  set_max_delay [expr {1000 + $apb_budget}] -ignore_clock_latency -from [get_ports presetn] -to $apb_outputs
+  set_max_delay [expr {$reset_bound + $apb_budget}] -ignore_clock_latency -from [get_ports presetn] -to $apb_outputs
 }
 
 # electrical limits

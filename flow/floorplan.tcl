@@ -229,8 +229,8 @@ pdngen
 # A row that a macro's halo cuts short can begin just below the first M5 strap above the
 # macro, and then one of its rails rises to the straps only microns away. The cells there
 # draw their current along the M1 and M2 rails, which gave the worst drop at the 1 GHz
-# grade's power. Where CUT_OFF_ROWS is set to block, the part of a row farther than
-# RAIL_REACH um from a via on either of its rails takes a placement blockage.
+# grade's power. Where CUT_OFF_ROWS is set to block, every part of a row that lies farther
+# than RAIL_REACH um from a via on one of its rails takes a placement blockage.
 if {[info exists ::env(CUT_OFF_ROWS)] && $::env(CUT_OFF_ROWS) eq "block"} {
   source $::env(FLOW_DIR)/clock_buffers.tcl
   set power_taps [rail_taps VDD]
@@ -248,8 +248,10 @@ if {[info exists ::env(CUT_OFF_ROWS)] && $::env(CUT_OFF_ROWS) eq "block"} {
   set blocked_width 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set uncovered [list [list [$box xMin] [$box xMax]]]
+    # each rail's spans beyond the reach of its vias, then both rails' together
+    set uncovered {}
     foreach rail [list [$box yMin] [$box yMax]] {
+      set spans [list [list [$box xMin] [$box xMax]]]
       set taps {}
       foreach rail_taps [list $power_taps $ground_taps] {
         if {[dict exists $rail_taps $rail]} {
@@ -260,7 +262,7 @@ if {[info exists ::env(CUT_OFF_ROWS)] && $::env(CUT_OFF_ROWS) eq "block"} {
         set left [expr {$tap - $reach}]
         set right [expr {$tap + $reach}]
         set rest {}
-        foreach span $uncovered {
+        foreach span $spans {
           lassign $span x1 x2
           if {$right <= $x1 || $left >= $x2} {
             lappend rest $span
@@ -273,9 +275,20 @@ if {[info exists ::env(CUT_OFF_ROWS)] && $::env(CUT_OFF_ROWS) eq "block"} {
             lappend rest [list $right $x2]
           }
         }
-        set uncovered $rest
+        set spans $rest
+      }
+      set uncovered [concat $uncovered $spans]
+    }
+    set merged {}
+    foreach span [lsort -integer -index 0 $uncovered] {
+      lassign $span x1 x2
+      if {[llength $merged] && $x1 <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $x2)}]
+      } else {
+        lappend merged $span
       }
     }
+    set uncovered $merged
     if {[dict exists $row_cells [$box yMin]]} {
       foreach cell [dict get $row_cells [$box yMin]] {
         lassign $cell left right

@@ -158,7 +158,7 @@ top-floorplan: $(FLOORPLAN_DIR)/bmu_floorplan.def
 
 $(eval $(call content_stamp,$(STAMPS)/floorplan.sha,flow/top_floorplan.tcl flow/load.tcl $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB),\
   $(PLACE_SITE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(CHANNEL_WIDTH) \
-  $(BUMP_PITCH) $(M8_STRAP_WIDTH) $(M9_STRAP_WIDTH) $(PLATFORM_DIR) $(LOAD_SETTINGS)))
+  $(BUMP_PITCH) $(M8_STRAP_WIDTH) $(M9_STRAP_WIDTH) $(M9_STRAP_SHIFTS) $(PLATFORM_DIR) $(LOAD_SETTINGS)))
 $(FLOORPLAN_DIR)/bmu_floorplan.def: $(STAMPS)/floorplan.sha
 	mkdir -p $(FLOORPLAN_DIR)
 	RESULTS_DIR=$(FLOORPLAN_DIR) $(call PNR_RUN,flow/top_floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
@@ -220,7 +220,7 @@ top-cts: $(CTS_DIR)/bmu_cts.def
 
 $(eval $(call content_stamp,$(STAMPS)/cts.sha,flow/top_cts.tcl flow/clock_buffers.tcl flow/top_test_hold.tcl $(CORNER_FILES) \
   $(PLACE_DIR)/bmu_place.def,$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) \
-  $(SETUP_MARGIN) $(HOLD_MARGIN) $(TEST_HOLD_MARGIN) $(PORT_CLOCK_LEVELS) $(CORNER_SETTINGS),$(PLACE_DIR)/bmu_place.odb))
+  $(SETUP_MARGIN) $(HOLD_MARGIN) $(TEST_HOLD_MARGIN) $(TEST_SETUP_MARGIN) $(PORT_CLOCK_LEVELS) $(CORNER_SETTINGS),$(PLACE_DIR)/bmu_place.odb))
 $(CTS_DIR)/bmu_cts.def: $(STAMPS)/cts.sha
 	mkdir -p $(CTS_DIR)
 	RESULTS_DIR=$(CTS_DIR) INPUT_ODB=$(PLACE_DIR)/bmu_place.odb CORNERS="$(TIMING_CORNERS)" \

@@ -211,7 +211,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.672 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
-# a grade with more power widens the M8 and M9 straps (M8_STRAP_WIDTH, M9_STRAP_WIDTH)
+# a grade with more power widens the M8 straps (M8_STRAP_WIDTH)
 set m8_width 1.6
 set m8_spacing 1.1
 if {[info exists ::env(M8_STRAP_WIDTH)] && $::env(M8_STRAP_WIDTH) ne ""} {
@@ -221,11 +221,18 @@ if {[info exists ::env(M8_STRAP_WIDTH)] && $::env(M8_STRAP_WIDTH) ne ""} {
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch 5.4 -offset 2.4
 
 # M9 comes in threes under each bump column: VDD and VSS columns alternate every
-# half bump pitch, and three straps share one 16 um pad
+# half bump pitch, and three straps share one 16 um pad. The grid generator drops the
+# middle one of three straps 1.6 um apart or closer, so a grade with wider straps takes
+# two a pad (M9_STRAP_WIDTH, M9_STRAP_SHIFTS).
 set bump_pitch $::env(BUMP_PITCH)
 set half_pitch [expr {$bump_pitch / 2.0}]
-set strap_width [expr {[info exists ::env(M9_STRAP_WIDTH)] && $::env(M9_STRAP_WIDTH) ne "" ? $::env(M9_STRAP_WIDTH) : 3.2}]
-foreach shift {-5.6 0.0 5.6} {
+set strap_width 3.2
+set strap_shifts {-5.6 0.0 5.6}
+if {[info exists ::env(M9_STRAP_WIDTH)] && $::env(M9_STRAP_WIDTH) ne ""} {
+  set strap_width $::env(M9_STRAP_WIDTH)
+  set strap_shifts $::env(M9_STRAP_SHIFTS)
+}
+foreach shift $strap_shifts {
   add_pdn_stripe -grid core -layer M9 -width $strap_width \
     -spacing [expr {$half_pitch - $strap_width}] -pitch $bump_pitch \
     -offset [expr {$half_pitch / 2 + $shift}] -starts_with POWER

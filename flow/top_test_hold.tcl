@@ -14,16 +14,28 @@ estimate_parasitics -placement
 puts [format "test hold: %.1f ps (tns %.1f) before repair" \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 repair_timing -hold -hold_margin $::env(TEST_HOLD_MARGIN)
+
+# setup in the test modes
+# With the core clock at 1.0 ns the functional repair leaves the reset bypass's paths from
+# rst_n to the ready outputs short of their test-mode bound. Where TEST_SETUP_MARGIN is
+# set, capture's setup is repaired too, and a miss left after the repair stops the flow.
+if {[info exists ::env(TEST_SETUP_MARGIN)] && $::env(TEST_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(TEST_SETUP_MARGIN)
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set line [format "test hold: %.1f ps (tns %.1f) after repair, setup %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $setup]
 puts $line
 set summary [open $::env(RESULTS_DIR)/test_hold_summary.txt w]
 puts $summary $line
 close $summary
+if {[info exists ::env(TEST_SETUP_MARGIN)] && $::env(TEST_SETUP_MARGIN) ne "" && $setup < 0} {
+  report_checks -path_delay max -group_path_count 5 -format end
+  error "top test hold: capture misses setup by [expr {-$setup}] ps after repair"
+}
 
 write_db $::env(RESULTS_DIR)/bmu_cts.odb
 write_def $::env(RESULTS_DIR)/bmu_cts.def

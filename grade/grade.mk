@@ -28,16 +28,23 @@ TOP_CLOCK_ROOT := BUFx12_ASAP7_75t_SL
 # the router's repair prices of the grade
 LAYOUT_HOOK := tools/grade_layout.tcl
 
-# wider M8 and M9 straps at the top for the grade's higher power, under the same bumps
+# wider M8 and M9 straps at the top for the grade's higher power, under the same bumps:
+# M8 at 1.7 um, the widest that its 1 um spacing leaves at a 5.4 um pitch, and M9 as two
+# straps of 5.6 um under each pad in place of three of 3.2 um
 M8_STRAP_WIDTH := 1.7
-M9_STRAP_WIDTH := 4.4
+M9_STRAP_WIDTH := 5.6
+M9_STRAP_SHIFTS := -4.0 4.0
+
+# setup in capture is repaired as well, for the reset bypass's paths to the outputs
+TEST_SETUP_MARGIN := 0
 
 # no cells where a row's rails rise to the straps only more than 8 um away
 CUT_OFF_ROWS := block
 RAIL_REACH := 8
 
-# the registers behind the ingress and release inputs are clocked three tree levels early
-PORT_CLOCK_LEVELS := 3
+# the registers behind the ingress and release inputs are clocked one buffer earlier in the tree,
+# which keeps shift group 0 within its skew limit of 100 ps
+PORT_CLOCK_LEVELS := 2
 
 SLICE_SETTINGS = B=$(GRADE_SLICE) SDC_FILE=constraints/bmu_slice_1ghz.sdc CORE_WIDTH=$(RELEASED_CORE_WIDTH) \
   CUT_OFF_ROWS=$(CUT_OFF_ROWS) RAIL_REACH=$(RAIL_REACH) \
@@ -47,7 +54,8 @@ TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP) SDC_FILE=constraints/bmu_1ghz.sdc TOP_RTL=
   SLICE_VIEWS=$(GRADE_SLICE)/views SLICE_CHAINS=$(GRADE_SLICE)/scan_chains.txt \
   SLICE_GDS=$(GRADE_SLICE)/final.gds SLICE_RECORD=$(GRADE_SLICE)/floorplan.txt \
   "CTS_BUFFERS=$(TOP_CLOCK_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CLOCK_ROOT) LAYOUT_HOOK=$(LAYOUT_HOOK) \
-  M8_STRAP_WIDTH=$(M8_STRAP_WIDTH) M9_STRAP_WIDTH=$(M9_STRAP_WIDTH) PORT_CLOCK_LEVELS=$(PORT_CLOCK_LEVELS) \
+  M8_STRAP_WIDTH=$(M8_STRAP_WIDTH) M9_STRAP_WIDTH=$(M9_STRAP_WIDTH) "M9_STRAP_SHIFTS=$(M9_STRAP_SHIFTS)" \
+  PORT_CLOCK_LEVELS=$(PORT_CLOCK_LEVELS) TEST_SETUP_MARGIN=$(TEST_SETUP_MARGIN) \
   PNR_THREADS=$(GRADE_TOP_THREADS) SYNTH_THREADS=$(GRADE_TOP_THREADS)
 
 .PHONY: grade-src grade-copies grade-slice grade-slice-place grade-slice-views grade-top grade-layout
@@ -95,3 +103,9 @@ grade-layout: grade-top
 # any stage of the top on its own, as grade-top-place or grade-top-global-route
 grade-top-%: grade-src grade-slice-views
 	$(MAKE) -f flow/top.mk $(TOP_SETTINGS) top-$*
+
+# hand-off constraints of both levels in every mode, read back against the project's own
+.PHONY: grade-handoff-sdc-check
+grade-handoff-sdc-check: grade-src
+	$(MAKE) -f flow/flow.mk $(SLICE_SETTINGS) slice-handoff-sdc-check
+	$(MAKE) -f flow/top.mk $(TOP_SETTINGS) top-handoff-sdc-check
