@@ -118,6 +118,10 @@ set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 400 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
+# the chains leave the top from slice 7, which stands about 400 um from the scan pins,
+# so the slice keeps only 410 ps of the cycle for the last stage of a chain
+set_output_delay {*}$outside -max 550 [get_ports scan_out*]
+
 # electrical limits
 set_max_fanout 32 [current_design]
 set_max_transition 250 [current_design]

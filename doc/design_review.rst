@@ -7,7 +7,10 @@ failing case that was worked through the plan. A second review of the plan
 added the R2 cases, and a reading of the landed design before hand-off added
 the R3 cases. The change of release 1.1 that keeps the BIST results after a run
 was reviewed in the same way, from the requirements and the change alone, and
-added the R4 cases. The bench runs named below are those of ``bmu_tb``.
+added the R4 cases. The plan of the 1 GHz grade, its constraints, layout
+settings and bench patch were reviewed in the same way and added the R5 cases,
+beside the G cases, which the grade's limits already carry. The bench runs named
+below are those of ``bmu_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +161,53 @@ added the R4 cases. The bench runs named below are those of ``bmu_tb``.
      - The change came without a bench change: nothing read 0x060 to 0x07C, and the bench's address map would have flagged a correct answer there as an unlisted address.
      - The release's bench patch adds ``BIST_MEMORIES`` to the register map and checks it after every BIST run, after each reset alone, in the first access after each reset, and against ``BIST_STATUS``.
      - runs ``bist``, ``apb_reset``, ``core_reset``
+   * - G-1
+     - serious
+     - The outside delays of the ports are fixed in time by the requirements. Taken as a share of the period they would fall to 448 and 500 ps at 1.0 ns and hide a block that is too slow at its ports.
+     - The grade's limits keep 560 and 625 ps, so the block keeps 400 ps of an ingress path and 335 ps of a release path.
+     - the grade's timing sign-off of the port budgets, R40
+   * - G-2
+     - moderate
+     - A register stage in a link would add a cycle to the allocation latency, which the bench expects to be exactly 6 cycles.
+     - The grade's bench patch may change only the expected latency, and only to what the grade's interface states. The grade keeps release 1.1's RTL, so the latency stays 6.
+     - runs at 1.0 and 1.25 ns, R39
+   * - G-3
+     - moderate
+     - Scaling the drop shares by 1.25 for the power at 1.25 times peak again would count the factor twice.
+     - The shares of 0.8% and 1.6% are at the workload's peak power, now that of 1 GHz.
+     - the grade's IR checks and the own checks in shift and BIST, R40
+   * - G-4
+     - moderate
+     - The SRAM's view is typical only, and the 10% derate makes the page-state loop's cut about 22%, more than the cells alone were known to give.
+     - The trial judged the loop at placement with its worst paths recorded. It routed at 660 ps against about 690 ps.
+     - R39
+   * - G-5
+     - low
+     - CI could check the grade's RTL and bench and leave its constraints and taps unchecked until a whole run.
+     - CI runs the early sign-off on both levels of the grade, the slice on its placed database and the top on its synthesis.
+     - ``make early-slice-1ghz early-1ghz`` in CI
+   * - R5-1
+     - serious
+     - The grade's constraints bounded ``rst_n`` and ``presetn`` to 1000 ps in every mode. In shift and capture the reset bypass takes them to the ready outputs without a register, and the routed trial missed the bound by 266 ps on ``rel_ready[0]``, while release 1.1 met the 1250 ps bound with 83 ps to spare. The flow printed the capture mode's setup (-270.5 ps) and went on.
+     - The bound stays 1250 ps in shift and capture, whose clocks do not change. The grade's flow repairs capture's setup after the tree and stops when a miss is left.
+     - the grade's timing sign-off in shift and capture, R40
+   * - R5-2
+     - serious
+     - Port registers clocked three levels early lay 130.1 ps apart from the latest registers of shift group 0, against the limit of 100 ps. Without them the group spread over 62.7 ps.
+     - The port registers are clocked one buffer early, which gives their hold enough time and keeps group 0 within its limit.
+     - ``make -f grade/checks.mk`` (skew within each shift group), R40
+   * - R5-3
+     - moderate
+     - The row blockage blocked a part of a row only where both of its rails lay far from a via. The row at 128.52 um, 33.6 to 39.8 um, whose lower rail gave the trial's worst drop, stayed open.
+     - Each rail's far parts are taken on their own and both are blocked, 144 parts and 315 um of row.
+     - the grade slice's IR check, R40
+   * - R5-4
+     - moderate
+     - At 4.4 um the grid generator kept two of the three M9 straps under each pad without a warning, 8.8 um of M9 a column against 9.6 um released.
+     - The grade takes two straps of 5.6 um a pad, 11.2 um a column, 2.4 um apart as released.
+     - the grade top's IR check, R40
+   * - R5-5
+     - low
+     - The bench patch measured the ``pclk`` period from its last two edges. It read 0 before ``pclk`` had risen twice, which would hang the sweep, and 12 across a stretched cycle.
+     - The patch takes the grid from the period of the ``pclk`` generator, which it now names.
+     - all twelve runs at 1.0 and 1.25 ns, R40

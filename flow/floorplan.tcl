@@ -209,7 +209,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.4
+# a grade with more current a cell row takes M5 straps at a closer pitch (M5_STRAP_PITCH)
+set m5_strap_pitch 10.8
+if {[info exists ::env(M5_STRAP_PITCH)] && $::env(M5_STRAP_PITCH) ne ""} {
+  set m5_strap_pitch $::env(M5_STRAP_PITCH)
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $m5_strap_pitch -offset 2.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.672 -pitch 10.8 -offset 2.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

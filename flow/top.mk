@@ -256,15 +256,32 @@ $(ROUTE_DIR)/bmu_route.def: $(STAMPS)/route.sha
 	  $(call PNR_RUN,flow/top_detail_route.tcl,$(ROUTE_DIR)/detail_route.log)
 	cat $(ROUTE_DIR)/route_summary.txt
 
+# a timing ECO on the routed database, where a grade names its script in ROUTE_ECO
+ROUTED := $(ROUTE_DIR)/bmu_route
+ifneq ($(ROUTE_ECO),)
+ROUTED := $(ROUTE_DIR)/bmu_eco
+
+.PHONY: top-route-eco
+top-route-eco: $(ROUTED).def
+
+$(eval $(call content_stamp,$(STAMPS)/route_eco.sha,$(ROUTE_ECO) $(CORNER_FILES) $(ROUTE_DIR)/bmu_route.def,\
+  $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(DRC_ITERATIONS) $(RCX_RULES) $(CORNER_SETTINGS),$(ROUTE_DIR)/bmu_route.odb))
+$(ROUTED).def: $(STAMPS)/route_eco.sha
+	rm -f $(ROUTE_DIR)/eco_summary.txt
+	RESULTS_DIR=$(ROUTE_DIR) INPUT_ODB=$(ROUTE_DIR)/bmu_route.odb CORNERS="$(TIMING_CORNERS)" \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(call PNR_RUN,$(ROUTE_ECO),$(ROUTE_DIR)/eco.log)
+	cat $(ROUTE_DIR)/eco_summary.txt
+endif
+
 # fill, the final DEF and parasitics, then the GDS with the cells' and the slice's layouts
 top-final: $(FINAL_DIR)/bmu.gds
 
 FINAL_SETTINGS = $(FILL_CELLS) $(TAP_CELL) $(RCX_RULES) $(SETUP_MARGIN) $(CORNER_SETTINGS)
-$(eval $(call content_stamp,$(STAMPS)/final.sha,flow/top_final.tcl $(CORNER_FILES) $(ROUTE_DIR)/bmu_route.def,\
-  $(FINAL_SETTINGS),$(ROUTE_DIR)/bmu_route.odb))
+$(eval $(call content_stamp,$(STAMPS)/final.sha,flow/top_final.tcl $(CORNER_FILES) $(ROUTED).def,\
+  $(FINAL_SETTINGS),$(ROUTED).odb))
 $(FINAL_DIR)/bmu.def: $(STAMPS)/final.sha
 	mkdir -p $(FINAL_DIR)
-	RESULTS_DIR=$(FINAL_DIR) INPUT_ODB=$(ROUTE_DIR)/bmu_route.odb CORNERS="$(TIMING_CORNERS)" \
+	RESULTS_DIR=$(FINAL_DIR) INPUT_ODB=$(ROUTED).odb CORNERS="$(TIMING_CORNERS)" \
 	  $(call PNR_RUN,flow/top_final.tcl,$(FINAL_DIR)/final.log)
 	cat $(FINAL_DIR)/final_summary.txt
 

@@ -38,7 +38,14 @@ M9_STRAP_SHIFTS := -4.0 4.0
 # setup in capture is repaired as well, for the reset bypass's paths to the outputs
 TEST_SETUP_MARGIN := 0
 
-# no cells where a row's rails rise to the straps only more than 8 um away
+# the last misses are repaired on the routed database, on extracted wires, with 10 ps of
+# setup margin in the functional mode and in capture
+ROUTE_ECO := grade/eco_timing.tcl
+ECO_SETUP_MARGIN := 10
+
+# the slice's M5 straps at half the released pitch, and no cells where a row's rails rise
+# to the straps only more than 8 um away
+M5_STRAP_PITCH := 5.4
 CUT_OFF_ROWS := block
 RAIL_REACH := 8
 
@@ -47,7 +54,7 @@ RAIL_REACH := 8
 PORT_CLOCK_LEVELS := 2
 
 SLICE_SETTINGS = B=$(GRADE_SLICE) SDC_FILE=constraints/bmu_slice_1ghz.sdc CORE_WIDTH=$(RELEASED_CORE_WIDTH) \
-  CUT_OFF_ROWS=$(CUT_OFF_ROWS) RAIL_REACH=$(RAIL_REACH) \
+  M5_STRAP_PITCH=$(M5_STRAP_PITCH) CUT_OFF_ROWS=$(CUT_OFF_ROWS) RAIL_REACH=$(RAIL_REACH) \
   "CTS_BUFFERS=$(SLICE_CLOCK_BUFFERS)" CTS_ROOT_BUFFER=$(SLICE_CLOCK_ROOT) \
   PNR_THREADS=$(GRADE_SLICE_THREADS) SYNTH_THREADS=$(GRADE_SLICE_THREADS)
 TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP) SDC_FILE=constraints/bmu_1ghz.sdc TOP_RTL="$(GRADE_RTL)" \
@@ -56,6 +63,7 @@ TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP) SDC_FILE=constraints/bmu_1ghz.sdc TOP_RTL=
   "CTS_BUFFERS=$(TOP_CLOCK_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CLOCK_ROOT) LAYOUT_HOOK=$(LAYOUT_HOOK) \
   M8_STRAP_WIDTH=$(M8_STRAP_WIDTH) M9_STRAP_WIDTH=$(M9_STRAP_WIDTH) "M9_STRAP_SHIFTS=$(M9_STRAP_SHIFTS)" \
   PORT_CLOCK_LEVELS=$(PORT_CLOCK_LEVELS) TEST_SETUP_MARGIN=$(TEST_SETUP_MARGIN) \
+  ROUTE_ECO=$(ROUTE_ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   PNR_THREADS=$(GRADE_TOP_THREADS) SYNTH_THREADS=$(GRADE_TOP_THREADS)
 
 .PHONY: grade-src grade-copies grade-slice grade-slice-place grade-slice-views grade-top grade-layout

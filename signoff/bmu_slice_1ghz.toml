@@ -23,6 +23,12 @@ sdc = ["constraints/bmu_slice_1ghz.sdc"]
 name = "capture"
 sdc = ["constraints/bmu_slice_1ghz.sdc"]
 
+# the chains' ends: slice 7 stands about 400 um from the top's scan pins
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.55]
+against = "mean"
+
 # link ports: the top's link register and up to 350 um of repeated wire
 # take about 400 ps of the 1.0 ns period on either side of the slice edge
 [[timing.port]]
