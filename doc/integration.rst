@@ -530,3 +530,48 @@ BIST over APB, routed netlists                                    ``BIST_STATUS`
                                                                   14.21 us after the start,
                                                                   ports open again
 ================================================================  ============================  ===  ========
+
+The 1 GHz grade
+---------------
+
+Release 1.2 is a second grade of the block with release 1.1's function and
+``clk`` at 1.0 ns. It drops into the same place on the chip as the 800 MHz
+grade, and the chip can take either one without a change to its floorplan.
+
+What is the same in both grades:
+
+* the outline, the pins and their layers and order, the routing layers and
+  the obstructions of the abstract (see Outline and pins, and Routing layers);
+* the supply bumps and the supply layers (see Supply bumps);
+* the ports, registers, reset behaviour and latencies (*Interface of
+  PAHRUMP-BMU*), the modes, the test controls and the scan structure: 16 chains
+  a level, the same order through the slices and the same lockup latches,
+  although the flip-flops of a segment are ordered anew by their places;
+* ``pclk`` at 100 MHz, the scan clocks at 200 MHz, and the ports' budgets of
+  560 ps (ingress), 625 ps (release) and 5 ns (APB), which the requirements fix
+  in time.
+
+What differs:
+
+==============================  ================================  ================================
+Item                            800 MHz grade (release 1.1)       1 GHz grade (release 1.2)
+==============================  ================================  ================================
+``clk``                         1.25 ns                           1.0 ns
+inside share of an ingress or   650 and 585 ps, less uncertainty  400 and 335 ps, less uncertainty
+release path
+reset and clock-crossing        1.25 ns                           1.0 ns in ``func`` and ``bist``,
+bounds                                                            1.25 ns in ``shift`` and
+                                                                  ``capture``
+slice's link budget             450 ps                            400 ps, 550 ps on ``scan_out``
+clock trees                     RVT buffers                       SLVT buffers
+slice grid                      M5 straps every 10.8 um           M5 straps every 5.4 um
+top grid                        M8 1.6 um, M9 three straps of     M8 1.7 um, M9 two straps of
+                                3.2 um under each pad             5.6 um under each pad
+Liberty views                   ``build/handoff``                 ``build/handoff/1ghz``, timed at
+                                                                  1.0 ns
+==============================  ================================  ================================
+
+A chip built for one grade reads the other grade's Liberty, SDC and SPEF
+files, and takes its GDS, netlists and chain files, which carry the same names.
+The chip's own timing of the ports must meet the same budgets at the faster
+clock, since the outside delays stay the same in time.

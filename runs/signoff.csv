@@ -52,3 +52,20 @@ bmu_slice,setup_slack_ns,0.044424
 bmu_slice,synth_cells,16123
 bmu_slice,timed_endpoints,23903
 bmu_slice,wire_length_um,126774
+bmu_slice_1ghz,bench_alloc_gcps,6.4
+bmu_slice_1ghz,bench_alloc_latency_cycles,6
+bmu_slice_1ghz,bench_release_gcps,6.4
+bmu_slice_1ghz,bench_window_end_ns,4813.8
+bmu_slice_1ghz,bench_window_start_ns,3813.8
+bmu_slice_1ghz,cell_area_um2,2488.91
+bmu_slice_1ghz,core_area_um2,15300.3
+bmu_slice_1ghz,die_area_um2,16418.8
+bmu_slice_1ghz,excepted_endpoints,0
+bmu_slice_1ghz,exceptions,7
+bmu_slice_1ghz,hold_slack_ns,0.013406
+bmu_slice_1ghz,period_ns,1
+bmu_slice_1ghz,power_mw,56.3395
+bmu_slice_1ghz,setup_slack_ns,0.035355
+bmu_slice_1ghz,synth_cells,16447
+bmu_slice_1ghz,timed_endpoints,23903
+bmu_slice_1ghz,wire_length_um,129358
