@@ -12,12 +12,23 @@ proc violations {report} {
   return $count
 }
 
+# parasitics as the sign-off command reads them, one file for each corner; read once,
+# they left the fast corner's hold some ps better than sign-off's
+proc extracted_timing {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # before, on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extracted_timing eco_before
 stage_report eco_before
 set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
@@ -97,7 +108,7 @@ write_db $::env(RESULTS_DIR)/bmu_eco.odb
 write_def $::env(RESULTS_DIR)/bmu_eco.def
 
 # after, on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extracted_timing eco_after
 set after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 stage_report eco
 set summary [open $::env(RESULTS_DIR)/eco_summary.txt a]
