@@ -4,6 +4,3 @@
 # so 1 % of the period is worth 20 % of a repair's area.
 set_opt_config -area_per_period 20
 
-# Every port keeps a buffer of its own, which the sign-off command asks for; at the price
-# above the repairs would take out the input buffers that do not pay.
-set_opt_config -keep_port_buffers 1
