@@ -265,11 +265,11 @@ ROUTED := $(ROUTE_DIR)/bmu_eco
 top-route-eco: $(ROUTED).def
 
 $(eval $(call content_stamp,$(STAMPS)/route_eco.sha,$(ROUTE_ECO) $(CORNER_FILES) $(ROUTE_DIR)/bmu_route.def,\
-  $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(DRC_ITERATIONS) $(RCX_RULES) $(CORNER_SETTINGS),$(ROUTE_DIR)/bmu_route.odb))
+  $(ECO_SETUP_MARGIN) $(PORT_BUFFER) $(HOLD_MARGIN) $(DRC_ITERATIONS) $(RCX_RULES) $(CORNER_SETTINGS),$(ROUTE_DIR)/bmu_route.odb))
 $(ROUTED).def: $(STAMPS)/route_eco.sha
 	rm -f $(ROUTE_DIR)/eco_summary.txt
 	RESULTS_DIR=$(ROUTE_DIR) INPUT_ODB=$(ROUTE_DIR)/bmu_route.odb CORNERS="$(TIMING_CORNERS)" \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(call PNR_RUN,$(ROUTE_ECO),$(ROUTE_DIR)/eco.log)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PORT_BUFFER=$(PORT_BUFFER) $(call PNR_RUN,$(ROUTE_ECO),$(ROUTE_DIR)/eco.log)
 	cat $(ROUTE_DIR)/eco_summary.txt
 endif
 

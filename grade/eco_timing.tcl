@@ -32,14 +32,42 @@ extracted_timing eco_before
 stage_report eco_before
 set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# a buffer at every input
+# Repair takes out an input's buffer where it does not pay, and the sign-off command wants
+# one at each port. Each input whose net reaches more than one cell, or a cell that is
+# not a buffer, gets one beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -location $location \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "eco timing: $port_buffers inputs take a buffer of their own"
+
 # threshold voltage first
-# Cells on the paths that end under the ECO's setup margin move to SLVT. Footprints and
-# pins are the same, so the routes stand. Lockup latches, clock gates and taps stay, and
+# Cells on the paths that end under the ECO's setup margin move to SLVT, but on paths from
+# the inputs, where a faster cell at the fast corner costs hold buffers that the slow
+# corner pays for. Footprints and pins are the same, so the routes stand. Lockup latches, clock gates and taps stay, and
 # so do the hold buffers, whose delay at the fast corner the hold of these paths needs.
 set swapped {}
 for {set round 0} {$round < 6} {incr round} {
   set count [llength $swapped]
   foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
+    if {[get_property [get_property $path startpoint] direction] eq "input"} continue
     foreach point [get_property $path points] {
       if {[catch {get_property [get_property $point pin] instance} inst] || $inst eq ""} continue
       set master [get_property $inst ref_name]
@@ -63,11 +91,6 @@ puts "eco timing: [llength $swapped] cells moved to SLVT, setup [format %.1f $af
 # wires, and hold after them. Cells that the repair leaves alone stay where they are, and
 # detailed placement legalises those it sizes or adds. The test modes' setup was repaired
 # after the tree, and the sign-off command times every mode.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

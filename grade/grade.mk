@@ -39,9 +39,10 @@ M9_STRAP_SHIFTS := -4.0 4.0
 TEST_SETUP_MARGIN := 0
 
 # the last misses are repaired on the routed database, on extracted wires, with 10 ps of
-# setup margin in the functional mode and in capture
+# setup margin in the functional mode, and every input gets back a buffer of its own
 ROUTE_ECO := grade/eco_timing.tcl
 ECO_SETUP_MARGIN := 10
+PORT_BUFFER := BUFx4f_ASAP7_75t_SL
 
 # the slice's M5 straps at half the released pitch, and no cells where a row's rails rise
 # to the straps only more than 8 um away
@@ -63,7 +64,7 @@ TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP) SDC_FILE=constraints/bmu_1ghz.sdc TOP_RTL=
   "CTS_BUFFERS=$(TOP_CLOCK_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CLOCK_ROOT) LAYOUT_HOOK=$(LAYOUT_HOOK) \
   M8_STRAP_WIDTH=$(M8_STRAP_WIDTH) M9_STRAP_WIDTH=$(M9_STRAP_WIDTH) "M9_STRAP_SHIFTS=$(M9_STRAP_SHIFTS)" \
   PORT_CLOCK_LEVELS=$(PORT_CLOCK_LEVELS) TEST_SETUP_MARGIN=$(TEST_SETUP_MARGIN) \
-  ROUTE_ECO=$(ROUTE_ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ROUTE_ECO=$(ROUTE_ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PORT_BUFFER=$(PORT_BUFFER) \
   PNR_THREADS=$(GRADE_TOP_THREADS) SYNTH_THREADS=$(GRADE_TOP_THREADS)
 
 .PHONY: grade-src grade-copies grade-slice grade-slice-place grade-slice-views grade-top grade-layout
