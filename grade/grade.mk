@@ -38,10 +38,10 @@ M9_STRAP_SHIFTS := -4.0 4.0
 # setup in capture is repaired as well, for the reset bypass's paths to the outputs
 TEST_SETUP_MARGIN := 0
 
-# the last misses are repaired on the routed database, on extracted wires, with 10 ps of
+# the last misses are repaired on the routed database, on extracted wires, with 25 ps of
 # setup margin in the functional mode, and every input gets back a buffer of its own
 ROUTE_ECO := grade/eco_timing.tcl
-ECO_SETUP_MARGIN := 10
+ECO_SETUP_MARGIN := 25
 PORT_BUFFER := BUFx4f_ASAP7_75t_SL
 
 # the slice's M5 straps at half the released pitch, and no cells where a row's rails rise
