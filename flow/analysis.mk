@@ -22,6 +22,8 @@ corner_libs = $(foreach vt,RVT LVT SLVT, \
 SLICE := build/bmu_slice
 SLICE_VIEWS := $(SLICE)/views
 TOP := build/bmu
+SLICE_SDC := constraints/bmu_slice.sdc
+TOP_SDC := constraints/bmu.sdc
 
 .DELETE_ON_ERROR:
 .PHONY: sram-activity sram-activity-sim ir-shift-slice ir-bist-slice ir-shift-top ir-bist-top ir-slice ir-top \
@@ -43,8 +45,10 @@ $(PROBE_BUILD)/bmu_tb: $(BENCH_FILES) $(PROBES) tb/tb.mk
 	  > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
 # a run must pass the bench, and each kept figure comes from the bench's own test
+BENCH_PERIOD_NS := 1.25
+
 $(PROBE_BUILD)/%.log: $(PROBE_BUILD)/bmu_tb
-	$< +test=$* +period_ns=1.25 > $@ 2>&1 || { tail -n 20 $@; exit 1; }
+	$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1 || { tail -n 20 $@; exit 1; }
 	@grep -qx 'BENCH PASS' $@ || { echo "the $* run did not pass, see $@"; exit 1; }
 
 # sram activity on the workload
@@ -67,7 +71,7 @@ $(PROBE_BUILD)_sim/bench.f: $(BENCH_FILES) $(PROBES) tb/tb.mk
 	@printf '%s\n' $(BENCH_DEFINES) $(BENCH_FILES) $(PROBES) > $@
 
 $(PROBE_BUILD)_sim/%.log: $(PROBE_BUILD)_sim/bench.f
-	$(SIM) -f $< --top bmu_tb --seed 1 --timescale 1ns/1ps +test=$* +period_ns=1.25 > $@ 2>&1 || { tail -n 20 $@; exit 1; }
+	$(SIM) -f $< --top bmu_tb --seed 1 --timescale 1ns/1ps +test=$* +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1 || { tail -n 20 $@; exit 1; }
 	@grep -qx 'BENCH PASS' $@ || { echo "the $* run did not pass, see $@"; exit 1; }
 
 $(ANALYSIS)/sram_power_sim.txt: $(PROBE_BUILD)_sim/workload.log scripts/sram_activity.py
@@ -147,13 +151,13 @@ define ir_drop
 endef
 
 # slice, fed at its M6 pins
-$(IR)/shift_slice.tsv: $(SLICE)/final.def $(SLICE)/final.spef constraints/bmu_slice.sdc scripts/ir_power.tcl
-	$(call ir_power,shift,$(SLICE_IR_LEFS),$(SLICE_IR_LIBS),$(SLICE)/final.def,$(SLICE)/final.spef,constraints/bmu_slice.sdc)
+$(IR)/shift_slice.tsv: $(SLICE)/final.def $(SLICE)/final.spef $(SLICE_SDC) scripts/ir_power.tcl
+	$(call ir_power,shift,$(SLICE_IR_LEFS),$(SLICE_IR_LIBS),$(SLICE)/final.def,$(SLICE)/final.spef,$(SLICE_SDC))
 
 # the slice's engine toggles at the rates of the bench's bist run, the top's at the common rate
-$(IR)/bist_slice.tsv: $(SLICE)/final.def $(SLICE)/final.spef constraints/bmu_slice.sdc scripts/ir_power.tcl \
+$(IR)/bist_slice.tsv: $(SLICE)/final.def $(SLICE)/final.spef $(SLICE_SDC) scripts/ir_power.tcl \
   $(ANALYSIS)/bist_activity.txt
-	$(call ir_power,bist,$(SLICE_IR_LEFS),$(SLICE_IR_LIBS),$(SLICE)/final.def,$(SLICE)/final.spef,constraints/bmu_slice.sdc,$(ANALYSIS)/bist_activity.txt)
+	$(call ir_power,bist,$(SLICE_IR_LEFS),$(SLICE_IR_LIBS),$(SLICE)/final.def,$(SLICE)/final.spef,$(SLICE_SDC),$(ANALYSIS)/bist_activity.txt)
 
 $(IR)/shift_slice.txt: $(IR)/shift_slice.tsv scripts/ir_drop.tcl
 	$(call ir_drop,shift,slice,$(SLICE_IR_LEFS),$(SLICE)/final.def,$(IR_SHIFT_SLICE_LIMIT),)
@@ -169,11 +173,11 @@ $(IR)/power_sources.toml: $(TOP_DEF) scripts/top_power_sources.py
 slice_mw = bmu_slice $$(awk -F'\t' 'NR > 1 { for (i = 3; i <= NF; i++) sum[i] += $$i } \
   END { for (i in sum) if (sum[i] > most) most = sum[i]; print most * 1e3 }' $(1))
 
-$(IR)/shift_top.tsv: $(TOP_DEF) $(TOP_SPEF) constraints/bmu.sdc scripts/ir_power.tcl $(IR)/shift_slice.tsv
-	$(call ir_power,shift,$(TOP_IR_LEFS),$(TOP_IR_LIBS),$(TOP_DEF),$(TOP_SPEF),constraints/bmu.sdc,,$(call slice_mw,$(IR)/shift_slice.tsv))
+$(IR)/shift_top.tsv: $(TOP_DEF) $(TOP_SPEF) $(TOP_SDC) scripts/ir_power.tcl $(IR)/shift_slice.tsv
+	$(call ir_power,shift,$(TOP_IR_LEFS),$(TOP_IR_LIBS),$(TOP_DEF),$(TOP_SPEF),$(TOP_SDC),,$(call slice_mw,$(IR)/shift_slice.tsv))
 
-$(IR)/bist_top.tsv: $(TOP_DEF) $(TOP_SPEF) constraints/bmu.sdc scripts/ir_power.tcl $(IR)/bist_slice.tsv
-	$(call ir_power,bist,$(TOP_IR_LEFS),$(TOP_IR_LIBS),$(TOP_DEF),$(TOP_SPEF),constraints/bmu.sdc,,$(call slice_mw,$(IR)/bist_slice.tsv))
+$(IR)/bist_top.tsv: $(TOP_DEF) $(TOP_SPEF) $(TOP_SDC) scripts/ir_power.tcl $(IR)/bist_slice.tsv
+	$(call ir_power,bist,$(TOP_IR_LEFS),$(TOP_IR_LIBS),$(TOP_DEF),$(TOP_SPEF),$(TOP_SDC),,$(call slice_mw,$(IR)/bist_slice.tsv))
 
 $(IR)/shift_top.txt: $(IR)/shift_top.tsv $(TOP_SOURCES) scripts/ir_drop.tcl
 	$(call ir_drop,shift,top,$(TOP_IR_LEFS),$(TOP_DEF),$(IR_SHIFT_TOP_LIMIT),$(TOP_SOURCES))
@@ -225,11 +229,11 @@ define flat_run
 	  || { tail -5 $(basename $(7)).log; exit 1; }
 endef
 
-$(FLAT)/%.txt: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE)/final.v $(SLICE)/final.spef constraints/bmu.sdc scripts/flat_timing.tcl
-	$(call flat_run,$*,bmu,$(SLICE)/final.v $(TOP_NETLIST),$(TOP_SPEF),$(FLAT_SLICES),constraints/bmu.sdc,$@)
+$(FLAT)/%.txt: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE)/final.v $(SLICE)/final.spef $(TOP_SDC) scripts/flat_timing.tcl
+	$(call flat_run,$*,bmu,$(SLICE)/final.v $(TOP_NETLIST),$(TOP_SPEF),$(FLAT_SLICES),$(TOP_SDC),$@)
 
-$(FLAT)/slice/%.txt: $(SLICE)/final.v $(SLICE)/final.spef constraints/bmu_slice.sdc scripts/flat_timing.tcl
-	$(call flat_run,$*,bmu_slice,$(SLICE)/final.v,$(SLICE)/final.spef,,constraints/bmu_slice.sdc,$@)
+$(FLAT)/slice/%.txt: $(SLICE)/final.v $(SLICE)/final.spef $(SLICE_SDC) scripts/flat_timing.tcl
+	$(call flat_run,$*,bmu_slice,$(SLICE)/final.v,$(SLICE)/final.spef,,$(SLICE_SDC),$@)
 
 # every run's slacks in ps, and a miss of setup or hold between registers fails the target
 define flat_summary
@@ -260,10 +264,10 @@ shift-skew: $(SHIFT_SKEW)/slow.txt
 # $(call skew_run,report,limit), one shell command
 skew_run = FLAT_CORNER=slow FLAT_MODE=shift FLAT_LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" \
   FLAT_TOP=bmu FLAT_NETLISTS="$(SLICE)/final.v $(TOP_NETLIST)" FLAT_SPEF=$(TOP_SPEF) FLAT_INSTANCES="$(FLAT_SLICES)" \
-  FLAT_BLOCK_SPEF=$(SLICE)/final.spef FLAT_SDC=constraints/bmu.sdc FLAT_MEMORIES="$(MEMORIES)" \
+  FLAT_BLOCK_SPEF=$(SLICE)/final.spef FLAT_SDC=$(TOP_SDC) FLAT_MEMORIES="$(MEMORIES)" \
   SKEW_REPORT=$(1) SKEW_LIMIT=$(2) $(call PNR_RUN,scripts/shift_skew.tcl,$(basename $(1)).log) > /dev/null
 
-$(SHIFT_SKEW)/slow.txt: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE)/final.v $(SLICE)/final.spef constraints/bmu.sdc \
+$(SHIFT_SKEW)/slow.txt: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE)/final.v $(SLICE)/final.spef $(TOP_SDC) \
   scripts/flat_load.tcl scripts/shift_skew.tcl
 	@mkdir -p $(@D)
 	@echo "shift skew: $(basename $@).log"

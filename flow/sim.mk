@@ -34,14 +34,15 @@ TOP_RTL := $(filter-out rtl/bmu_slice%,$(shell python3 -c 'import glob, json; \
   print(" ".join(path for pattern in files for path in sorted(glob.glob(pattern))))'))
 
 # benches
-SCAN_SLICE_FILES := $(MODELS) $(SLICE_NETLIST) tests/sim/scan_shift_checker.sv tests/sim/scan_shift_slice.sv
-SCAN_TOP_FILES := $(MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) tests/sim/scan_shift_checker.sv tests/sim/scan_shift_top.sv
-XCHECK_SLICE_FILES := $(MODELS) $(SLICE_NETLIST) tests/sim/xcheck_slice.sv
-XCHECK_TOP_FILES := $(MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) tests/sim/xcheck_top.sv
+SIM_TESTS := tests/sim
+SCAN_SLICE_FILES := $(MODELS) $(SLICE_NETLIST) $(SIM_TESTS)/scan_shift_checker.sv $(SIM_TESTS)/scan_shift_slice.sv
+SCAN_TOP_FILES := $(MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) $(SIM_TESTS)/scan_shift_checker.sv $(SIM_TESTS)/scan_shift_top.sv
+XCHECK_SLICE_FILES := $(MODELS) $(SLICE_NETLIST) $(SIM_TESTS)/xcheck_slice.sv
+XCHECK_TOP_FILES := $(MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) $(SIM_TESTS)/xcheck_top.sv
 
 # Without the routed top, the BIST run takes the top's RTL, and its result says so.
 BIST_TOP := $(if $(wildcard $(TOP_NETLIST)),netlist,rtl)
-BIST_BENCH := tests/sim/bist_top.sv
+BIST_BENCH := $(SIM_TESTS)/bist_top.sv
 BIST_FILES_netlist := $(MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) $(BIST_BENCH)
 BIST_FILES_rtl := $(MODELS) $(TOP_RTL) $(SLICE_NETLIST) $(BIST_BENCH)
 BIST_FILES := $(BIST_FILES_$(BIST_TOP))
@@ -49,8 +50,8 @@ BIST_SEED := 1
 BIST_RESULTS := $(S)/bist_results.txt
 
 # the same run with memory models that can hold one cell stuck
-FAULT_MODELS := tests/sim/fault_ram_256x34.sv tests/sim/fault_ram_256x64.sv tests/sim/fault_regfile_128x64.sv
-BIST_PLANT_FILES := tests/sim/memory_fault.sv $(CELL_MODELS) $(FAULT_MODELS) $(filter-out $(MODELS),$(BIST_FILES))
+FAULT_MODELS := $(SIM_TESTS)/fault_ram_256x34.sv $(SIM_TESTS)/fault_ram_256x64.sv $(SIM_TESTS)/fault_regfile_128x64.sv
+BIST_PLANT_FILES := $(SIM_TESTS)/memory_fault.sv $(CELL_MODELS) $(FAULT_MODELS) $(filter-out $(MODELS),$(BIST_FILES))
 
 # a stuck cell in one memory of each kind, each in a slice of its own, and the slice and
 # BIST_RESULT bit that must report it
@@ -75,7 +76,7 @@ SCAN_SLICE_TEST_FILES := $(subst $(SLICE_NETLIST),$(S)/scan_slice_test/final.v,$
 SCAN_TOP_TEST_FILES := $(subst $(TOP_NETLIST),$(S)/scan_top_test/final.v,$(SCAN_TOP_FILES))
 XCHECK_SLICE_TEST_FILES := $(subst $(SLICE_NETLIST),$(S)/xcheck_slice_test/final.v,$(XCHECK_SLICE_FILES))
 XCHECK_TOP_TEST_FILES := $(subst $(TOP_NETLIST),$(S)/xcheck_top_test/final.v,$(XCHECK_TOP_FILES))
-BIST_TEST_FILES := $(subst sim/macros/fakeram7_256x34.v,tests/sim/stuck_ram_256x34.sv,$(BIST_FILES))
+BIST_TEST_FILES := $(subst sim/macros/fakeram7_256x34.v,$(SIM_TESTS)/stuck_ram_256x34.sv,$(BIST_FILES))
 
 # what each failure test must find in its log
 SCAN_SLICE_FAULT := ^FAIL  chain $(BROKEN_CHAIN): .* after [0-9]+ shifts
