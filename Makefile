@@ -154,11 +154,11 @@ ECO_TOP_BUILD := build/eco/bmu
 GRADE_HANDOFF := $(HANDOFF)/1ghz
 GRADE_SLICE := build/1ghz/bmu_slice
 GRADE_TOP := build/1ghz/bmu
+GRADE_CHECKS := build/1ghz/checks
 
 handoff: eco-own-checks grade-own-checks
 	$(MAKE) -f flow/flow.mk slice-handoff-sdc-check
 	$(MAKE) -f eco/eco.mk eco-views
-	$(MAKE) -f grade/grade.mk grade-handoff-sdc-check
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp build/bmu_slice/final.gds $(HANDOFF)/bmu_slice.gds
@@ -176,11 +176,11 @@ handoff: eco-own-checks grade-own-checks
 	cp $(GRADE_SLICE)/final.v $(GRADE_HANDOFF)/bmu_slice.v
 	cp $(GRADE_SLICE)/final.spef $(GRADE_HANDOFF)/bmu_slice.spef
 	cp $(foreach view,bmu_slice.lef bmu_slice_slow.lib bmu_slice_fast.lib bmu_slice_typical.lib,$(GRADE_SLICE)/views/$(view)) $(GRADE_HANDOFF)/
-	cp $(foreach mode,func bist shift capture,$(GRADE_SLICE)/handoff/bmu_slice_$(mode).sdc $(GRADE_TOP)/handoff/bmu_$(mode).sdc) $(GRADE_HANDOFF)/
+	cp $(foreach mode,func bist shift capture,$(GRADE_CHECKS)/handoff/bmu_slice/bmu_slice_$(mode).sdc $(GRADE_CHECKS)/handoff/bmu/bmu_$(mode).sdc) $(GRADE_HANDOFF)/
 	cp $(GRADE_TOP)/final/bmu.gds $(GRADE_TOP)/final/bmu.v $(GRADE_TOP)/final/bmu.spef $(GRADE_HANDOFF)/
 	cp $(GRADE_TOP)/views/bmu.lef $(GRADE_TOP)/views/bmu_slow.lib $(GRADE_TOP)/views/bmu_fast.lib $(GRADE_HANDOFF)/
-	cp build/1ghz/checks/scan/bmu_slice_scan_chains.txt build/1ghz/checks/scan/bmu_scan_chains.txt $(GRADE_HANDOFF)/
-	cp build/1ghz/checks/sim/bist_results.txt $(GRADE_HANDOFF)/bist_results.txt
+	cp $(GRADE_CHECKS)/scan/bmu_slice_scan_chains.txt $(GRADE_CHECKS)/scan/bmu_scan_chains.txt $(GRADE_HANDOFF)/
+	cp $(GRADE_CHECKS)/sim/bist_results.txt $(GRADE_HANDOFF)/bist_results.txt
 	ls $(GRADE_HANDOFF) | wc -l
 
 # hand-off constraints of both levels in every mode, read back against the project's own

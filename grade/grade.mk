@@ -113,8 +113,3 @@ grade-layout: grade-top
 grade-top-%: grade-src grade-slice-views
 	$(MAKE) -f flow/top.mk $(TOP_SETTINGS) top-$*
 
-# hand-off constraints of both levels in every mode, read back against the project's own
-.PHONY: grade-handoff-sdc-check
-grade-handoff-sdc-check: grade-src
-	$(MAKE) -f flow/flow.mk $(SLICE_SETTINGS) slice-handoff-sdc-check
-	$(MAKE) -f flow/top.mk $(TOP_SETTINGS) top-handoff-sdc-check
