@@ -176,15 +176,6 @@ for {set i 0} {$i < $count} {incr i} {
   if {[string match {*meta*} [lindex $order end]] && [llength $order] > 1} {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
   }
-  # nor on a register of the slices' resets, which all take one value: slice 0's scan input
-  # would then switch as one with its rst_n, which the slice's timing model cannot know
-  set last [expr {[llength $order] - 1}]
-  while {$last >= 0 && [regexp {slice_rst_n_q|meta} [lindex $order $last]]} {
-    incr last -1
-  }
-  if {$last >= 0 && [string match {*slice_rst_n_q*} [lindex $order end]]} {
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-  }
   lappend segments $order
 }
 
