@@ -124,6 +124,37 @@ failing check behind it, together with the items below. Power, IR drop and
 the paths through the SRAMs are estimates, because the SRAMs have only their
 typical Liberty and abstract views.
 
+Release 1.2, the 1 GHz grade
+----------------------------
+
+Release 1.2 is a second grade of release 1.1's function with ``clk`` at
+1.0 ns, both levels laid out anew in the outline, pins and bumps of the 800 MHz
+grade (*Specification of PAHRUMP-BMU*, section The 1 GHz grade; *Integration
+notes of PAHRUMP-BMU*, section The 1 GHz grade). Releases 1.0 and 1.1 stay as
+they are, and rebuild to their signed-off GDS from a clean clone (R40). Its
+runs are R39 and R40.
+
+The grade changes no RTL. Its bench is release 1.1's with a patch of its own
+(``grade/tb.patch``), which takes the number of ``clk`` cycles in a ``pclk``
+cycle from the two clocks' periods where release 1.1's bench wrote 8. Without
+it, the ``apb_reset`` run at 1.0 ns aimed every read of its sweep at or after
+the gathering of the BIST results, and failed. The patch changes when stimulus
+is applied and no check, and the bench gives the same logs at 1.25 ns.
+
+The means that the grade needs beyond the 800 MHz grade's implementation:
+
+* clock trees of SLVT buffers at both levels, for less insertion delay under
+  the derates;
+* a repair price that buys strong repeaters on the long links (in
+  ``tools/grade_layout.tcl``);
+* the registers behind the ingress and release inputs clocked one buffer
+  earlier, within shift group 0's skew limit;
+* M5 straps every 5.4 um in the slice, parts of rows far from a rail's via
+  blocked, and wider M8 and M9 straps at the top;
+* a timing ECO on the routed top (``grade/eco_timing.tcl``) that puts back a
+  buffer at every input that repair left without one, and repairs to 25 ps of
+  setup margin on extracted wires.
+
 Known weaknesses and limits
 ---------------------------
 
@@ -176,8 +207,9 @@ Known weaknesses and limits
 * The design was 13% above the planned cell count in release 1.0 (R29,
   01c52c6) and is 14% above it in release 1.1 (R35, 089e5d4). Most of the
   excess is in the top, whose estimate left out the link buffers.
-* The thread count is part of the stage inputs of the slice flow, and the
-  top's stages follow the dates of their inputs. A build at another
-  ``PNR_THREADS`` therefore redoes both levels. Both GDS files are streamed
-  without dates, so a rebuild at eight threads gives the signed-off bytes
-  again (R31, 1282212, and R35, 4d2a592).
+* The thread count is part of the stage inputs of both levels' flows, whose
+  stages follow the content of their inputs. A build at another
+  ``PNR_THREADS`` therefore redoes both levels. ``make layout`` pins eight
+  threads, at which the signed-off GDS of releases 1.0 and 1.1 were made, and
+  the GDS files are streamed without dates, so a rebuild gives the signed-off
+  bytes again (R31, 1282212; R35, 4d2a592; R40).

@@ -76,3 +76,72 @@ SIGNOFF PASS, 28 passed, in 16 minutes; ``--release`` at 55552e8: SIGNOFF PASS,
    * - mutants, control mutants
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
+
+Top
+---
+
+The top was rebuilt on each signed slice and closed by class. The figures are
+the flow's final report (SS setup, FF hold), the sign-off command's where named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top build
+     - Change
+     - Global route
+     - Routed, final
+     - Sign-off
+   * - 3dae651
+     - R39's grade, M8 straps 1.8 um
+     - -12.7 ps
+     - 0.0 and +13.6 ps
+     - 136 M8 spacing violations, not judged further
+   * - 4898dd2
+     - review fixes: reset bound 1250 ps in the test modes and capture's setup repaired (R5-1), port registers one buffer early (R5-2), M9 two straps of 5.6 um (R5-4)
+     - -41.4 ps
+     - -2.6 ps at ``scan_out[15]``, +11.8 ps
+     -
+   * - afefed2
+     - the slice with M5 straps every 5.4 um and a 550 ps share for ``scan_out``, the timing ECO
+     - -82.6 ps
+     - 0.0 and +15.3 ps
+     - output setup -2.6 ps at ``rel_ready[4]``, hold -1.9 ps at a release port register, five inputs without a buffer
+   * - 55552e8
+     - every port keeps its buffer through the flow
+     - -172.8 ps
+     - -62.1 ps at the release port registers
+     - not run
+   * - 891f2c5
+     - the ECO puts a buffer back at every input that lost it, with parasitics read for each corner, and keeps its SLVT swaps off the input paths
+     - -82.6 ps
+     - 0.0 and +15.3 ps
+     - output setup -2.5 ps at ``rel_ready[4]`` (func, bist), all else met
+   * - cd0f409 (signed off)
+     - ECO setup margin 25 ps
+     - -82.6 ps
+     - 0.0 and +15.3 ps
+     - SIGNOFF PASS (see below)
+   * - 1d1a97b
+     - no chain segment ends on a slice reset register
+     - -136.3 ps
+     - -47.4 ps at the release port registers
+     - not run; reverted at 619b40e
+
+Three classes needed work after R39:
+
+* The output ports' sign-off timing takes no reconvergence credit on the
+  reference register's clock path, which the flow's own timing takes (15 to
+  17 ps on ``rel_ready``). The ECO on the routed database therefore repairs
+  to 25 ps of setup margin, with parasitics read for each corner as the
+  sign-off command reads them. It moved 22 cells to SLVT and gave
+  ``rel_ready[4]``'s output buffer an SLVT cell, which left +10.0 ps there.
+* Repair took the buffer off five inputs where it did not pay, which the
+  sign-off command's electrical check refuses. Keeping every port's buffer
+  through the flow cost the release port registers 150 ps at global route,
+  so the ECO puts a buffer back beside each such pin instead.
+* The release port registers are the most sensitive ends of the top. Their
+  hold at the fast corner, against an input delay of 0, needs delay that the
+  slow corner's setup pays for. The one-buffer advance of their clock closes
+  them, but a layout that differed only in the order of one chain's last two
+  flops (1d1a97b) missed them by 47 ps after the ECO. That change was meant
+  to clear the hand-off read-back (see Own checks), and was taken back.
