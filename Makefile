@@ -23,10 +23,11 @@ function:
 	$(MAKE) function-1ghz
 
 # the 1 GHz grade's sources are release 1.1's with the grade's bench patch, and its bench
-# runs at 1.0 ns; its coverage and mutants run in the whole sign-off of the grade
+# runs at 1.0 ns; the slice's configuration runs the same bench, so CI runs it once, and
+# the grade's coverage and mutants run in its whole sign-off
 function-1ghz:
 	$(MAKE) -f grade/grade.mk grade-copies
-	$(SIGNOFF) run signoff/bmu_slice_1ghz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-slice-1ghz -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bmu_slice_1ghz.toml --only lock,design --out $(SIGNOFF_OUT)/function-slice-1ghz -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/bmu_1ghz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-1ghz -j $(SIGNOFF_CORES)
 
 # bench runs of our own, in Verilator and in the event-driven simulator, the test-mode
