@@ -158,7 +158,7 @@ top-floorplan: $(FLOORPLAN_DIR)/bmu_floorplan.def
 
 $(eval $(call content_stamp,$(STAMPS)/floorplan.sha,flow/top_floorplan.tcl flow/load.tcl $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB),\
   $(PLACE_SITE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(CHANNEL_WIDTH) \
-  $(BUMP_PITCH) $(M7_STRAP_WIDTH) $(M8_STRAP_WIDTH) $(M9_STRAP_WIDTH) $(M9_STRAP_SHIFTS) $(PLATFORM_DIR) $(LOAD_SETTINGS)))
+  $(BUMP_PITCH) $(M8_STRAP_WIDTH) $(M9_STRAP_WIDTH) $(M9_STRAP_SHIFTS) $(PLATFORM_DIR) $(LOAD_SETTINGS)))
 $(FLOORPLAN_DIR)/bmu_floorplan.def: $(STAMPS)/floorplan.sha
 	mkdir -p $(FLOORPLAN_DIR)
 	RESULTS_DIR=$(FLOORPLAN_DIR) $(call PNR_RUN,flow/top_floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)

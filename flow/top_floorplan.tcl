@@ -210,14 +210,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.672 -pitch 10.8 -offset 2.4
-# a grade with more power widens the M7 and M8 straps (M7_STRAP_WIDTH, M8_STRAP_WIDTH)
-set m7_width 0.544
-set m7_spacing 4.856
-if {[info exists ::env(M7_STRAP_WIDTH)] && $::env(M7_STRAP_WIDTH) ne ""} {
-  set m7_width $::env(M7_STRAP_WIDTH)
-  set m7_spacing [format %.3f [expr {5.4 - $m7_width}]]
-}
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
+# a grade with more power widens the M8 straps (M8_STRAP_WIDTH)
 set m8_width 1.6
 set m8_spacing 1.1
 if {[info exists ::env(M8_STRAP_WIDTH)] && $::env(M8_STRAP_WIDTH) ne ""} {
