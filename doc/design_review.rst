@@ -204,7 +204,7 @@ below are those of ``bmu_tb``.
    * - R5-4
      - moderate
      - At 4.4 um the grid generator kept two of the three M9 straps under each pad without a warning, 8.8 um of M9 a column against 9.6 um released.
-     - The grade takes two straps of 5.6 um a pad, 11.2 um a column, 2.4 um apart as released.
+     - The grade took two straps of 5.6 um a pad, 11.2 um a column. Those broke the deck's rule that no M9 shape is wider than 4 um, and changed the drop by less than 0.01 points, so the grade keeps the released three straps of 3.2 um.
      - the grade top's IR check, R40
    * - R5-5
      - low

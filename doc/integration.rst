@@ -565,8 +565,7 @@ bounds                                                            1.25 ns in ``s
 slice's link budget             450 ps                            400 ps, 550 ps on ``scan_out``
 clock trees                     RVT buffers                       SLVT buffers
 slice grid                      M5 straps every 10.8 um           M5 straps every 5.4 um
-top grid                        M8 1.6 um, M9 three straps of     M8 1.7 um, M9 two straps of
-                                3.2 um under each pad             5.6 um under each pad
+top grid                        M8 straps of 1.6 um               M8 straps of 1.7 um
 Liberty views                   ``build/handoff``                 ``build/handoff/1ghz``, timed at
                                                                   1.0 ns
 ==============================  ================================  ================================
@@ -575,3 +574,27 @@ A chip built for one grade reads the other grade's Liberty, SDC and SPEF
 files, and takes its GDS, netlists and chain files, which carry the same names.
 The chip's own timing of the ports must meet the same budgets at the faster
 clock, since the outside delays stay the same in time.
+
+Measured figures of the 1 GHz grade, each from R40 on the slice of afefed2 and
+the top of dd2f3ed, with power and drop at the typical corner:
+
+================================================================  ============================
+Figure                                                            Value
+================================================================  ============================
+power of the slice at the workload, its own run                   56.3 mW
+static IR drop of the slice, functional (limit 0.8%)              0.733%
+static IR drop of the top at the bumps, functional (limit 1.6%)   1.6137% VDD, 1.48% VSS, open
+static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.396% and 0.664%
+static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.487% and 0.199%
+clock latency of the slice at SS                                  141 ps
+skew within shift groups 0 to 3 (limit 100 ps)                    60.0, 30.6, 24.8, 23.2 ps
+setup and hold slack of the slice, every mode                     +35.4 and +13.4 ps
+setup and hold slack between registers, flat across the levels    +30.95 and +13.90 ps
+BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no
+                                                                  failing slice, 11.37 us after
+                                                                  the start
+================================================================  ============================
+
+The grade's top is not released: its drop on VDD is over its limit, and the
+read-back of its hand-off constraints warns that slice 0's ``rst_n`` and
+``scan_in[14]`` switch as one (see *Release notes*).

@@ -799,8 +799,9 @@ path loses about a tenth of the insertion delay at setup and needs about a
 tenth of it at hold. At 800 MHz the top's insertion delay was 753 ps at SS,
 which cost about 75 ps of each port path's cycle. The grade builds both trees
 of SLVT buffers (BUFx4, BUFx8 and BUFx12 at the top, BUFx12f at the root of the
-slice's tree), which cuts the slice's insertion from about 205 to about 150 ps
-and the top's to about 600 ps at SS.
+slice's tree), which cuts the slice's insertion from 205 to 141 ps and the
+latest arrival at the top from 755 to 591 ps at SS (the first trial, with the
+800 MHz grade's settings, reached 868 ps).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -840,16 +841,22 @@ per access that the typical view does not state.
 
 In the slice the first trial read 1.22% on a row that a macro's halo cuts
 short. Its lower rail reached the M5 straps only 14 um away, because the strap
-above the macro starts half a micron above the row. The grade blocks every part
-of a row that lies more than 8 um from a via on one of its rails, 137 parts and
-180 um of row in all.
+above the macro starts half a micron above the row. With the straps every
+10.8 um a leaf clock buffer midway between two of them then read 0.93%. The
+grade's slice has M5 straps every 5.4 um, and blocks every part of a row that
+lies more than 8 um from a via on one of its rails (7 parts, 28 um of row).
 
-At the top the drop lies in the M8 and M9 sheets above the slices, which carry
-each slice's whole current. Under the same bumps and on the same layers the
-grade widens the M9 straps from 3.2 to 4.4 um, three to a 16 um pad, and the M8
-straps from 1.6 to 1.7 um every 5.4 um. Straps over 1 um wide need 1 um of
-space on M8 and M9, so 1.7 um is the widest that the M8 pitch takes (a first
-build at 1.8 um broke the spacing rule on all 136 M8 pairs).
+At the top the drop lies at the M7 straps that carry each slice's current down
+to its M6 straps, and in the M8 and M9 sheets above them. Under the same bumps
+and on the same layers the grade widens the M8 straps from 1.6 to 1.7 um every
+5.4 um, the widest that the 1 um spacing of straps over 1 um wide leaves. It
+keeps the released M9 straps, three of 3.2 um under each pad: wider ones change
+the drop by less than 0.01 points, the grid generator drops the middle one of
+three straps 1.6 um apart or closer, and the deck takes no M9 shape wider than
+4 um. The M7 straps stay 0.544 um wide, since M7 is the only layer on which the
+top's signals cross the slices. This grid leaves the top's drop on VDD about
+0.014 points over its share, which stays open (*Release notes*, Known
+weaknesses and limits).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

@@ -28,12 +28,10 @@ TOP_CLOCK_ROOT := BUFx12_ASAP7_75t_SL
 # the router's repair prices of the grade
 LAYOUT_HOOK := tools/grade_layout.tcl
 
-# wider M8 and M9 straps at the top for the grade's higher power, under the same bumps:
-# M8 at 1.7 um, the widest that its 1 um spacing leaves at a 5.4 um pitch, and M9 as two
-# straps of 5.6 um under each pad in place of three of 3.2 um
+# wider M8 straps at the top for the grade's higher power, under the same bumps: 1.7 um,
+# the widest that their 1 um spacing leaves at a 5.4 um pitch; M9 keeps three straps of
+# 3.2 um a pad, since the deck takes no M9 wider than 4 um
 M8_STRAP_WIDTH := 1.7
-M9_STRAP_WIDTH := 5.6
-M9_STRAP_SHIFTS := -4.0 4.0
 
 # setup in capture is repaired as well, for the reset bypass's paths to the outputs
 TEST_SETUP_MARGIN := 0
@@ -62,7 +60,7 @@ TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP) SDC_FILE=constraints/bmu_1ghz.sdc TOP_RTL=
   SLICE_VIEWS=$(GRADE_SLICE)/views SLICE_CHAINS=$(GRADE_SLICE)/scan_chains.txt \
   SLICE_GDS=$(GRADE_SLICE)/final.gds SLICE_RECORD=$(GRADE_SLICE)/floorplan.txt \
   "CTS_BUFFERS=$(TOP_CLOCK_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CLOCK_ROOT) LAYOUT_HOOK=$(LAYOUT_HOOK) \
-  M8_STRAP_WIDTH=$(M8_STRAP_WIDTH) M9_STRAP_WIDTH=$(M9_STRAP_WIDTH) "M9_STRAP_SHIFTS=$(M9_STRAP_SHIFTS)" \
+  M8_STRAP_WIDTH=$(M8_STRAP_WIDTH) \
   PORT_CLOCK_LEVELS=$(PORT_CLOCK_LEVELS) TEST_SETUP_MARGIN=$(TEST_SETUP_MARGIN) \
   ROUTE_ECO=$(ROUTE_ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PORT_BUFFER=$(PORT_BUFFER) \
   PNR_THREADS=$(GRADE_TOP_THREADS) SYNTH_THREADS=$(GRADE_TOP_THREADS)
