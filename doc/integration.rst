@@ -576,20 +576,20 @@ The chip's own timing of the ports must meet the same budgets at the faster
 clock, since the outside delays stay the same in time.
 
 Measured figures of the 1 GHz grade, each from R40 on the slice of afefed2 and
-the top of dd2f3ed, with power and drop at the typical corner:
+the top of f4739b6, with power and drop at the typical corner:
 
 ================================================================  ============================
 Figure                                                            Value
 ================================================================  ============================
 power of the slice at the workload, its own run                   56.3 mW
 static IR drop of the slice, functional (limit 0.8%)              0.733%
-static IR drop of the top at the bumps, functional (limit 1.6%)   1.6137% VDD, 1.48% VSS, open
-static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.396% and 0.664%
-static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.487% and 0.199%
+static IR drop of the top at the bumps, functional (limit 1.6%)   1.6457% VDD, open
+static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.424% and 0.664%
+static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.489% and 0.199%
 clock latency of the slice at SS                                  141 ps
-skew within shift groups 0 to 3 (limit 100 ps)                    60.0, 30.6, 24.8, 23.2 ps
+skew within shift groups 0 to 3 (limit 100 ps)                    60.8, 30.7, 24.8, 23.6 ps
 setup and hold slack of the slice, every mode                     +35.4 and +13.4 ps
-setup and hold slack between registers, flat across the levels    +30.95 and +13.90 ps
+setup and hold slack between registers, flat across the levels    +30.25 and +13.90 ps
 BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no
                                                                   failing slice, 11.37 us after
                                                                   the start

@@ -213,3 +213,23 @@ Known weaknesses and limits
   threads, at which the signed-off GDS of releases 1.0 and 1.1 were made, and
   the GDS files are streamed without dates, so a rebuild gives the signed-off
   bytes again (R31, 1282212; R35, 4d2a592; R40).
+* The top of the 1 GHz grade is not released. Its static drop on VDD is
+  1.6457% against 1.6%, at the M7 straps that carry slice 0's current (R40).
+  Wider M7 straps met the drop in the floorplan's analysis (1.568% at 0.8 um),
+  but the routed tops then missed setup by 16 to 42 ps. The read-back of its
+  hand-off constraints agrees in every slack, but the timer warns that slice
+  0's ``rst_n`` and ``scan_in[14]`` switch as one, because chain 14 leaves the
+  top from a register of the slices' resets (R40). Both stand in
+  ``signoff/pending``.
+* The release port registers of the grade's top are its most sensitive ends.
+  Their hold at the fast corner against an input delay of 0 needs delay that
+  the slow corner's setup pays for, and a layout that differed from the signed
+  one only in the order of two flops of one chain missed them by 47 ps (R40).
+* The flow's own timing of the output ports takes a reconvergence credit on the
+  reference register's clock path that the sign-off command does not (15 to
+  17 ps), so the grade's ECO repairs to 25 ps of setup margin (R40).
+* The SRAM power of a sweep or BIST batch was not measured at 1 GHz; the
+  batch probe runs at 1.25 ns only.
+* CI passed in 37 min 26 s on a loaded machine with the grade's checks in (R40);
+  its time on a quiet machine, and the time of a whole ``make signoff``, were
+  not measured.

@@ -855,7 +855,7 @@ the drop by less than 0.01 points, the grid generator drops the middle one of
 three straps 1.6 um apart or closer, and the deck takes no M9 shape wider than
 4 um. The M7 straps stay 0.544 um wide, since M7 is the only layer on which the
 top's signals cross the slices. This grid leaves the top's drop on VDD about
-0.014 points over its share, which stays open (*Release notes*, Known
+0.05 points over its share, which stays open (*Release notes*, Known
 weaknesses and limits).
 
 Threshold voltage

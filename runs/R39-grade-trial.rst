@@ -1,5 +1,5 @@
 R39: trial of the 1 GHz grade at placement and global route
-==========================================================
+===========================================================
 
 Both levels of release 1.1's function were laid out at a 1.0 ns core clock in
 the outline of the 800 MHz grade, first with the 800 MHz grade's settings and
