@@ -439,6 +439,28 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 0
      - 63,074 placed
      - 8,431
+   * - R39
+     - 17baeac to 3dae651
+     - ``bmu_slice``, ``bmu`` (1 GHz grade)
+     - trial at placement and global route; the slice routed and judged by the sign-off command
+     - slice +18.2 placed, +36.7 routed; top -32.2 placed, -144.2 to -12.5 at global route
+     - top -30,941 to -100 at global route
+     - slice +10.2
+     - 2 to 3 tracks (top)
+     - 136 M8 spacing (top, 1.8 um straps)
+     - 21,526 and about 60,000 placed
+     - not taken
+   * - R40
+     - afefed2 (slice), f4739b6 (top)
+     - ``bmu_slice``, ``bmu`` (1 GHz grade)
+     - closure; ``signoff run signoff/bmu_slice_1ghz.toml --record`` and ``--release``: SIGNOFF PASS (28 and 29 passed); ``signoff run signoff/bmu_1ghz.toml --record``: SIGNOFF OPEN, 28 passed, the drop on VDD open (1.6457%); own checks of both levels; releases 1.0 and 1.1 and the grade rebuilt to their digests from a clean clone
+     - slice +35.4, top 0 at a borrowing latch
+     - 0
+     - slice +13.4, top +0.9
+     - 0
+     - 0
+     - 18,797 and 62,282 routed
+     - not taken
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -453,4 +475,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R26-bench-closure.rst``, ``R27-bist-netlist.rst``, ``R28-top-ir-spread.rst``,
 ``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``,
 ``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``,
-``R35-eco-release-1.1.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, and R32 in that of R29.
+``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, and R32 in that of R29.

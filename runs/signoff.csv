@@ -17,6 +17,26 @@ bmu,setup_slack_ns,0
 bmu,synth_cells,39842
 bmu,timed_endpoints,80720
 bmu,wire_length_um,645295
+bmu_1ghz,alloc_gcps_1ghz,8
+bmu_1ghz,bench_alloc_gcps,6.4
+bmu_1ghz,bench_alloc_latency_cycles,6
+bmu_1ghz,bench_release_gcps,6.4
+bmu_1ghz,bench_window_end_ns,4813.8
+bmu_1ghz,bench_window_start_ns,3813.8
+bmu_1ghz,cell_area_um2,8487.92
+bmu_1ghz,core_area_um2,266438
+bmu_1ghz,die_area_um2,275252
+bmu_1ghz,excepted_endpoints,4102
+bmu_1ghz,exceptions,11
+bmu_1ghz,hold_slack_ns,0.000949
+bmu_1ghz,max_delays_ns,6
+bmu_1ghz,period_ns,1
+bmu_1ghz,power_mw,224.483
+bmu_1ghz,release_gcps_1ghz,8
+bmu_1ghz,setup_slack_ns,0
+bmu_1ghz,synth_cells,40632
+bmu_1ghz,timed_endpoints,81696
+bmu_1ghz,wire_length_um,654262
 bmu_eco,bench_alloc_gcps,6.4
 bmu_eco,bench_alloc_latency_cycles,6
 bmu_eco,bench_release_gcps,6.4
