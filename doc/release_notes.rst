@@ -230,6 +230,6 @@ Known weaknesses and limits
   17 ps), so the grade's ECO repairs to 25 ps of setup margin (R40).
 * The SRAM power of a sweep or BIST batch was not measured at 1 GHz; the
   batch probe runs at 1.25 ns only.
-* CI passed in 37 min 26 s on a loaded machine with the grade's checks in (R40);
-  its time on a quiet machine, and the time of a whole ``make signoff``, were
-  not measured.
+* CI passed in 20 min 26 s on a quiet machine with the grade's checks in (R40,
+  f8e4f78), at the limit of its 20 minutes. The time of a whole ``make
+  signoff`` was not measured.

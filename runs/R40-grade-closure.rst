@@ -337,5 +337,6 @@ CI
 A clone of e7d29f4 with an empty home passed ``.ci/run`` in 37 min 26 s, while
 two whole sign-off runs and a layout shared the machine. That run still held
 the bench of the grade slice's configuration, which 549c41c took out of CI
-since the top's configuration runs the same bench. Its time on a quiet machine
-was not measured.
+since the top's configuration runs the same bench. A clone of f8e4f78, the
+grade's last commit of this record, passed ``.ci/run`` with an empty home in
+20 min 26 s with nothing else on the machine.
