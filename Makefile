@@ -137,7 +137,8 @@ eco-own-checks: eco-layout
 grade-own-checks: grade-layout
 	$(MAKE) -f grade/checks.mk grade-own-checks
 
-# pictures of both routed levels for the documents, the top's of release 1.1
+# pictures of both routed levels for the documents, the top's of release 1.1, and the
+# routed top of the 1 GHz grade
 .PHONY: pictures
 pictures: eco-layout
 	$(MAKE) -f flow/flow.mk slice-picture
@@ -145,6 +146,8 @@ pictures: eco-layout
 	$(MAKE) -f eco/eco.mk eco-picture
 	cp build/bmu_slice/final.png doc/images/bmu_slice.png
 	cp build/eco/bmu/final/small/bmu.png doc/images/bmu.png
+	$(MAKE) -f grade/grade.mk grade-top-final-picture
+	cp build/1ghz/bmu/final/small/bmu.png doc/images/bmu_1ghz.png
 
 # hand-off views of release 1.1 (the released slice and the top of the ECO) and, in
 # build/handoff/1ghz, of the 1 GHz grade, each with the chain definitions and the BIST

@@ -4,7 +4,16 @@ R40: closure and sign-off of the 1 GHz grade
 After the trial (R39) and the review of the grade's plan (*Design review*, R5
 cases), both levels were closed by class, each at its cause, and judged by the
 sign-off command. Every layout was built by ``make -f grade/grade.mk`` at the
-commit named, at eight threads.
+commit named, at eight threads. This record also tells runs R41 to R47: the
+slice's record and release runs (R41, R42), the top's stopped pair on cd0f409
+(R43), its failed record run on dd2f3ed (R44) and its record run on f4739b6
+(R45), the own checks (R46), and the rebuild of every release and CI from
+clean clones (R47).
+
+.. image:: ../doc/images/bmu_1ghz.png
+   :width: 480
+
+The routed top of the grade, f4739b6 (``make pictures``).
 
 Slice
 -----
@@ -40,14 +49,17 @@ the M1 and M2 rails. Halving the pitch halves that run, and the blocked rows
 fell to 7 parts and 28 um. The ``scan_out`` share keeps the slice's part of the
 chains' last stage short (see Top).
 
-``signoff run signoff/bmu_slice_1ghz.toml --record`` on the layout of afefed2:
-SIGNOFF PASS, 28 passed, in 16 minutes; ``--release`` at 55552e8: SIGNOFF PASS,
-29 passed, record 19 of 19, in 16 minutes::
+``signoff run signoff/bmu_slice_1ghz.toml --record`` on the layout of afefed2
+(R41): SIGNOFF PASS, 28 passed, in 16 minutes; ``--release`` at 55552e8 (R42):
+SIGNOFF PASS, 29 passed, record 19 of 19, in 16 minutes::
 
     PASS  slack        72 of 72 items passed
     PASS  ir           2 of 2 items passed
     PASS  mutants      2 of 2 items passed
     SIGNOFF PASS bmu_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bmu_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +144,13 @@ the flow's final report (SS setup, FF hold), the sign-off command's where named.
      - -47.4 ps at the release port registers
      - not run; reverted at 619b40e
 
+The partial sign-off runs between layouts (``--only`` with slack, electrical,
+clocks, power and IR) gave the figures in the last column. Four of them were
+stopped once a later layout had replaced theirs, before they reported (the
+slice's IR on 4898dd2's grid, and three of the top's), and one ended in error
+on its power and IR checks, because the slice's whole run that they read had
+not yet been made. They decided nothing.
+
 Three classes needed work after R39:
 
 * The output ports' sign-off timing takes no reconvergence credit on the
@@ -155,10 +174,11 @@ Sign-off of the top
 ~~~~~~~~~~~~~~~~~~~
 
 Two whole runs of ``signoff/bmu_1ghz.toml`` on the layout of cd0f409 (GDS
-afd9141a), one with ``--record`` and one with ``--release`` beside it, passed
+afd9141a, R43), one with ``--record`` and one with ``--release`` beside it, passed
 every check they reached, slack, clocks and bench included, and failed the
 drop on VDD, 1.6137% against 1.6% at ``u_slice0`` (433.51, 92.61); VSS read
-1.48%. Both were stopped once the drop had failed. The record run on dd2f3ed,
+1.48%. Both were stopped once the drop had failed. The record run on dd2f3ed
+(R44),
 the same layout with the drop and the read-back in ``signoff/pending``, took 49
 minutes at fourteen threads::
 
@@ -174,7 +194,7 @@ The deck takes no M9 shape wider than 4 um, and the grade's M9 straps of
 drop by less than 0.01 points, so f4739b6 takes the released M9 straps back.
 Its top routed to the same final figures (setup 0 at the borrowing latches,
 hold +15.3 ps) with a timing ECO of 216 cells in place of 227, and its record
-run gave::
+run (R45) gave::
 
     PASS  bench        20 of 20 items passed, 320 s
     PASS  equiv        6 of 6 items passed, 325 s
@@ -242,7 +262,7 @@ was not carried further in this release.
 Own checks
 ~~~~~~~~~~
 
-``make -f grade/checks.mk grade-own-checks`` on the layout of the signed top
+``make -f grade/checks.mk grade-own-checks`` (R46) on the layout of the signed top
 of f4739b6 (DEF 6771fe69f9fc) and the slice (5834e2f2884d), at two jobs of
 two threads beside the record run. An earlier run on the layout of cd0f409 gave
 the same results within 1 ps and 0.03 points. Every check passed but the top's hand-off
@@ -305,7 +325,7 @@ which stops at the failing read-back.
 Releases 1.0 and 1.1, and the grade, from a clean clone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A clone of 619b40e with an empty home, ``make layout`` (305 s), ``make -f
+R47: a clone of 619b40e with an empty home, ``make layout`` (305 s), ``make -f
 eco/eco.mk eco-src eco-layout`` (130 s) and ``make -f grade/grade.mk grade-src
 grade-layout`` (1,199 s while two sign-off runs shared the machine):
 

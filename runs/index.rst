@@ -451,15 +451,92 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 21,526 and about 60,000 placed
      - not taken
    * - R40
-     - afefed2 (slice), f4739b6 (top)
+     - 3dae651 to f4739b6
      - ``bmu_slice``, ``bmu`` (1 GHz grade)
-     - closure; ``signoff run signoff/bmu_slice_1ghz.toml --record`` and ``--release``: SIGNOFF PASS (28 and 29 passed); ``signoff run signoff/bmu_1ghz.toml --record``: SIGNOFF OPEN, 28 passed, the drop on VDD open (1.6457%); own checks of both levels; releases 1.0 and 1.1 and the grade rebuilt to their digests from a clean clone
-     - slice +35.4, top 0 at a borrowing latch
+     - closure by class, each build to GDS; partial sign-off runs (``--only``) between layouts, some stopped once they had shown the miss
+     - slice +35.4; top 0 to -62.1 by build
+     - 0 to -4,330 (top)
+     - +6.1 to +15.3
      - 0
-     - slice +13.4, top +0.9
+     - 0, but 136 M8 spacing at 3dae651
+     - 22,086 to 22,301 and 58,729 to 66,778
+     - not taken
+   * - R41
+     - afefed2
+     - ``bmu_slice`` (1 GHz grade)
+     - ``signoff run signoff/bmu_slice_1ghz.toml --record``: SIGNOFF PASS, 28 passed (16 min); a first run at 3dae651 was stopped when the slice was rebuilt
+     - +35.4
+     - 0
+     - +13.4
      - 0
      - 0
-     - 18,797 and 62,282 routed
+     - 18,797 placed
+     - 2,489
+   * - R42
+     - 55552e8
+     - ``bmu_slice`` (1 GHz grade)
+     - ``--release``: SIGNOFF PASS, 29 passed, record 19 of 19 (16 min)
+     - +35.4
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 18,797 placed
+     - 2,489
+   * - R43
+     - cd0f409
+     - ``bmu`` (1 GHz grade)
+     - ``--record`` and ``--release`` side by side: every check reached passed but the drop on VDD (1.6137%); both stopped
+     - 0 at a borrowing latch
+     - 0
+     - not read
+     - 0
+     - not reached
+     - 62,266 routed
+     - not taken
+   * - R44
+     - dd2f3ed
+     - ``bmu`` (1 GHz grade)
+     - ``--record``: SIGNOFF FAIL, 27 passed; DRC failed (55 M9 shapes over 4 um), the drop open (49 min)
+     - 0 at a borrowing latch
+     - 0
+     - not read
+     - 0
+     - 55 (M9 width)
+     - 62,266 routed
+     - not taken
+   * - R45
+     - f4739b6
+     - ``bmu`` (1 GHz grade)
+     - ``--record``: SIGNOFF OPEN, 28 passed, the drop on VDD open (1.6457%); no ``--release`` run
+     - 0 at a borrowing latch
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 62,282 routed
+     - 8,488
+   * - R46
+     - f4739b6 (an earlier run on cd0f409's layout)
+     - ``bmu_slice``, ``bmu`` (1 GHz grade)
+     - ``make -f grade/checks.mk grade-own-checks``: every check and failure test as it should be but the top's hand-off read-back, which warns; a third run was stopped because it shared its folder with another
+     - +30.25 flat between registers
+     - 0
+     - +13.90 flat
+     - not routed again
+     - not run
+     - 62,282 routed
+     - not taken
+   * - R47
+     - 619b40e, e7d29f4, f8e4f78
+     - all levels
+     - clean clones with an empty home: ``make layout``, the ECO and the grade rebuilt every signed-off GDS; ``.ci/run`` passed in 37 min 26 s (loaded, e7d29f4) and 20 min 26 s (quiet, f8e4f78)
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - as signed off
      - not taken
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
@@ -475,4 +552,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R26-bench-closure.rst``, ``R27-bist-netlist.rst``, ``R28-top-ir-spread.rst``,
 ``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``,
 ``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``,
-``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, and R32 in that of R29.
+``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, and R41 to R47 in that of R40.
