@@ -205,6 +205,7 @@ handoff-sdc-check-test:
 # over the bench's bist run, which also sweeps after each reset; the test run holds the
 # probe to 11 mW and must fail
 BATCH_DIR := build/batch_power
+BATCH_JOBS ?= 8
 BATCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bmu.json"))["files"]))') \
   sim/macros/bmu_sram_batch.sv sim/macros/fakeram7_256x34.v sim/macros/fakeram_256x64.v sim/macros/fakeregfile_128x64.v \
   sim/cells/asap7_cells.v tb/bmu_tb_pkg.sv tb/bmu_ref_model.sv tb/bmu_tb.sv tests/checks/sram_batch_power.sv
@@ -222,7 +223,7 @@ batch-power-test: $(BATCH_DIR)/11/bench
 $(BATCH_DIR)/%/bench: $(BATCH_FILES)
 	mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DBATCH_LIMIT_MW=$* -DBMU_SRAM_BATCH \
-	  --top-module bmu_tb -Mdir $(@D)/obj -o ../bench -j 8 $(BATCH_FILES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	  --top-module bmu_tb -Mdir $(@D)/obj -o ../bench -j $(BATCH_JOBS) $(BATCH_FILES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # power, IR drop and flat timing of the routed levels, outside CI
 .PHONY: sram-activity ir-shift-slice ir-bist-slice ir-shift-top ir-bist-top ir-limit-test flat-timing shift-skew shift-skew-test cell-counts
