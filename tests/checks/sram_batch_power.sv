@@ -28,6 +28,7 @@ module sram_batch_power #(
   // power in microwatts, printed in mW with only the decimals it needs
   function automatic string milliwatts(int uw);
     if (uw % 1000 == 0) return $sformatf("%0d", uw / 1000);
+    if (uw % 100 == 0) return $sformatf("%0d.%0d", uw / 1000, (uw % 1000) / 100);
     if (uw % 10 == 0) return $sformatf("%0d.%02d", uw / 1000, (uw % 1000) / 10);
     return $sformatf("%0d.%03d", uw / 1000, uw % 1000);
   endfunction
