@@ -41,7 +41,8 @@ SOURCE_INPUTS := $(GRADE_SRC)/rtl.stamp $(GRADE_SRC)/tb.stamp
 .DELETE_ON_ERROR:
 .PHONY: grade-own-checks grade-slice-checks grade-top-checks grade-slice-inputs grade-top-inputs \
   grade-slice-layout grade-slice-check-test grade-sim-common grade-slice-sim grade-slice-power grade-slice-analysis \
-  grade-slice-handoff grade-top-layout grade-top-scan-check-test grade-top-sim grade-top-analysis grade-top-handoff
+  grade-slice-handoff grade-top-layout grade-top-scan-check-test grade-top-sim grade-top-analysis grade-top-handoff \
+  grade-batch-power grade-batch-power-test
 
 # Digests of both levels are taken before the first check and compared after the last, so a
 # level that is rebuilt during the run fails the checks instead of mixing two layouts in one set
@@ -54,7 +55,7 @@ define digests_held
 	@cat $(1)
 endef
 
-grade-own-checks: grade-slice-checks grade-top-checks
+grade-own-checks: grade-slice-checks grade-top-checks grade-batch-power grade-batch-power-test
 	$(call digests_held,$(SLICE_DIGESTS) $(TOP_DIGESTS))
 	@echo "grade checks: pass"
 
@@ -135,6 +136,45 @@ grade-slice-analysis: grade-slice-power
 
 grade-top-analysis: grade-top-inputs grade-slice-power
 	+$(ANALYSIS_MAKE) flat-timing shift-skew shift-skew-test ir-shift-top ir-bist-top cell-counts
+
+# sram power of the sweep and bist batches
+# The grade keeps the 800 MHz grade's batches, and at the SRAM power above, with which the
+# BIST drop analysis passes at both levels, a batch may draw 15 mW. Held to 14 mW the run must fail.
+BATCH := $(CHECKS)/batch_power
+BATCH_LIMIT_MW := 15
+BATCH_TEST_LIMIT_MW := 14
+BATCH_FILES = $(GRADE_RTL) sim/macros/bmu_sram_batch.sv $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v \
+  $(GRADE_BENCH) tests/checks/sram_batch_power.sv
+memory_uw = $(shell echo '$(GRADE_MEMORY_MW)' | awk -v name=$(1) '{ for (i = 1; i < NF; i += 2) if ($$i == name) print $$(i + 1) * 1000 }')
+BATCH_PAGE_STATE_UW := $(call memory_uw,fakeram7_256x34)
+BATCH_RING_UW := $(call memory_uw,fakeram_256x64)
+BATCH_TABLE_UW := $(call memory_uw,fakeregfile_128x64)
+
+grade-batch-power: $(BATCH)/$(BATCH_LIMIT_MW)/bench
+	$< +test=bist +period_ns=$(PERIOD_NS) > $(BATCH)/$(BATCH_LIMIT_MW)/bist.log 2>&1 \
+	  || { tail -5 $(BATCH)/$(BATCH_LIMIT_MW)/bist.log; exit 1; }
+	@grep '^BATCH POWER ' $(BATCH)/$(BATCH_LIMIT_MW)/bist.log
+	@test $$(grep -c '^BATCH POWER .*: peak .*, limit $(BATCH_LIMIT_MW) mW' $(BATCH)/$(BATCH_LIMIT_MW)/bist.log) -eq 8 \
+	  || { echo "grade checks: no batch power from every slice"; exit 1; }
+	@grep -qx 'BENCH PASS' $(BATCH)/$(BATCH_LIMIT_MW)/bist.log && ! grep -q 'BENCH FAIL' $(BATCH)/$(BATCH_LIMIT_MW)/bist.log \
+	  || { echo "grade checks: the bist run did not pass, see $(BATCH)/$(BATCH_LIMIT_MW)/bist.log"; exit 1; }
+
+grade-batch-power-test: $(BATCH)/$(BATCH_TEST_LIMIT_MW)/bench
+	@if $< +test=bist +period_ns=$(PERIOD_NS) > $(BATCH)/$(BATCH_TEST_LIMIT_MW)/bist.log 2>&1; then \
+	  echo "the batch power check passed a limit of $(BATCH_TEST_LIMIT_MW) mW"; exit 1; fi
+	@grep -m1 '^BATCH POWER FAIL .*, limit $(BATCH_TEST_LIMIT_MW) mW' $(BATCH)/$(BATCH_TEST_LIMIT_MW)/bist.log \
+	  || { echo "the bist run failed, but not on batch power"; tail -5 $(BATCH)/$(BATCH_TEST_LIMIT_MW)/bist.log; exit 1; }
+	@echo "the batch power check fails at a limit of $(BATCH_TEST_LIMIT_MW) mW, as it should"
+
+# A figure missing from the list fails the build, since the probe would take the 800 MHz one.
+$(BATCH)/%/bench: $(BATCH_FILES) $(SOURCE_INPUTS) grade/checks.mk
+	@test -n "$(BATCH_PAGE_STATE_UW)" -a -n "$(BATCH_RING_UW)" -a -n "$(BATCH_TABLE_UW)" \
+	  || { echo "grade checks: no SRAM figure for the batch power in GRADE_MEMORY_MW"; exit 1; }
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DBMU_SRAM_BATCH -DBATCH_LIMIT_MW=$* \
+	  -DBATCH_PAGE_STATE_UW=$(BATCH_PAGE_STATE_UW) -DBATCH_RING_UW=$(BATCH_RING_UW) -DBATCH_TABLE_UW=$(BATCH_TABLE_UW) \
+	  --top-module bmu_tb -Mdir $(@D)/obj -o ../bench -j $(SIM_THREADS) $(BATCH_FILES) > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
 
 # floorplan, scan and threshold voltage share of the slice
 # The slice flow's own rule checks the final DEF against its targets, with the layout marked
