@@ -858,6 +858,15 @@ top's signals cross the slices. This grid leaves the top's drop on VDD about
 0.05 points over its share, which stays open (*Release notes*, Known
 weaknesses and limits).
 
+The sweep and memory BIST keep the batches of the 800 MHz grade, and an SRAM
+access takes the same energy at either clock, so each batch draws 1.25 times
+its power at 800 MHz. A slice's SRAM power in a batch is therefore held within
+15 mW, with 3.75 mW for an accessed 256x34, 5 mW for a 128x64 and 6.25 mW for
+a 256x64. The BIST drop analysis takes the batches at this power and stays
+within the shares of 0.8% in the slice and 1.6% at the top (*Integration
+notes*, The 1 GHz grade). The bench's bist run at 1.0 ns reads a peak of
+15 mW in every slice, in the sweep and in BIST alike (R48).
+
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
@@ -896,6 +905,9 @@ Budgets of the grade
    * - static IR drop, slice and top
      - 0.8% and 1.6%
      - 0.8% and 1.6%
+   * - SRAM power of a sweep or BIST batch, each slice
+     - 12 mW
+     - 15 mW
    * - SLVT share of each level
      - 32%
      - 32%
