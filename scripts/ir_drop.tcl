@@ -218,6 +218,18 @@ foreach batch $batches {
       lappend options -vsrc [dict get $source_files $rail]
     }
     analyze_power_grid {*}$options
+
+    # maps of the drop on each layer named, for a session with the GUI's heat maps
+    if {[info exists ::env(IR_MAP_DIR)] && $::env(IR_MAP_DIR) ne ""} {
+      foreach layer $::env(IR_MAP_LAYERS) {
+        gui::set_heatmap IRDrop Net $rail
+        gui::set_heatmap IRDrop Layer $layer
+        gui::set_heatmap IRDrop GridX $::env(IR_MAP_GRID)
+        gui::set_heatmap IRDrop GridY $::env(IR_MAP_GRID)
+        gui::set_heatmap IRDrop rebuild
+        gui::dump_heatmap IRDrop $::env(IR_MAP_DIR)/${case}_${level}_${batch}_${rail}_$layer.csv
+      }
+    }
     lassign [worst_drop $file $rail $supply $volts $loads] share drop name x y
     set verdict [expr {$share <= $limit ? "pass" : "FAIL"}]
     if {$share > $limit} {
