@@ -256,19 +256,62 @@ $(ROUTE_DIR)/bmu_route.def: $(STAMPS)/route.sha
 	  $(call PNR_RUN,flow/top_detail_route.tcl,$(ROUTE_DIR)/detail_route.log)
 	cat $(ROUTE_DIR)/route_summary.txt
 
-# a timing ECO on the routed database, where a grade names its script in ROUTE_ECO
+# ECOs on the routed database, each where a grade names its script: the power grid
+# (GRID_ECO), the scan chains (CHAIN_ECO), then timing (ROUTE_ECO)
 ROUTED := $(ROUTE_DIR)/bmu_route
+TOP_CHAINS := $(SCAN_HANDOFF)
+ifneq ($(GRID_ECO),)
+GRID_INPUT := $(ROUTED)
+ROUTED := $(ROUTE_DIR)/bmu_grid
+
+.PHONY: top-grid-eco
+top-grid-eco: $(ROUTED).def
+
+$(eval $(call content_stamp,$(STAMPS)/grid_eco.sha,$(GRID_ECO) $(LOAD_FILES) $(GRID_INPUT).def,\
+  $(SLICE_STRAP_WIDTH) $(SLICE_STRAPS) $(LOAD_SETTINGS),$(GRID_INPUT).odb))
+$(ROUTED).def: $(STAMPS)/grid_eco.sha
+	RESULTS_DIR=$(ROUTE_DIR) INPUT_ODB=$(GRID_INPUT).odb OUTPUT_NAME=bmu_grid SLICE_STRAP_WIDTH=$(SLICE_STRAP_WIDTH) \
+	SLICE_STRAPS="$(SLICE_STRAPS)" $(call PNR_RUN,$(GRID_ECO),$(ROUTE_DIR)/grid_eco.log)
+	cat $(ROUTE_DIR)/grid_eco.txt
+
+# the same straps on the floorplan, for the drop analysis of the grid alone
+.PHONY: top-floorplan-grid
+top-floorplan-grid: $(FLOORPLAN_DIR)/bmu_floorplan_grid.def
+
+$(FLOORPLAN_DIR)/bmu_floorplan_grid.def: $(GRID_ECO) $(FLOORPLAN_DIR)/bmu_floorplan.def
+	RESULTS_DIR=$(FLOORPLAN_DIR) INPUT_ODB=$(FLOORPLAN_DIR)/bmu_floorplan.odb OUTPUT_NAME=bmu_floorplan_grid \
+	SLICE_STRAP_WIDTH=$(SLICE_STRAP_WIDTH) SLICE_STRAPS="$(SLICE_STRAPS)" \
+	  $(call PNR_RUN,$(GRID_ECO),$(FLOORPLAN_DIR)/grid_eco.log) > /dev/null
+endif
+
+ifneq ($(CHAIN_ECO),)
+CHAIN_INPUT := $(ROUTED)
+ROUTED := $(ROUTE_DIR)/bmu_chain
+TOP_CHAINS := $(ROUTE_DIR)/scan_chains.txt
+
+.PHONY: top-chain-eco
+top-chain-eco: $(ROUTED).def
+
+$(eval $(call content_stamp,$(STAMPS)/chain_eco.sha,$(CHAIN_ECO) $(CORNER_FILES) $(CHAIN_INPUT).def $(SCAN_HANDOFF),\
+  $(CHAIN_END_AVOID) $(DRC_ITERATIONS) $(CORNER_SETTINGS),$(CHAIN_INPUT).odb))
+$(ROUTED).def $(TOP_CHAINS) &: $(STAMPS)/chain_eco.sha
+	RESULTS_DIR=$(ROUTE_DIR) INPUT_ODB=$(CHAIN_INPUT).odb OUTPUT_NAME=bmu_chain CORNERS="$(TIMING_CORNERS)" \
+	CHAIN_FILE=$(SCAN_HANDOFF) CHAIN_END_AVOID='$(CHAIN_END_AVOID)' $(call PNR_RUN,$(CHAIN_ECO),$(ROUTE_DIR)/chain_eco.log)
+	cat $(ROUTE_DIR)/chain_eco.txt
+endif
+
 ifneq ($(ROUTE_ECO),)
+ECO_INPUT := $(ROUTED)
 ROUTED := $(ROUTE_DIR)/bmu_eco
 
 .PHONY: top-route-eco
 top-route-eco: $(ROUTED).def
 
-$(eval $(call content_stamp,$(STAMPS)/route_eco.sha,$(ROUTE_ECO) $(CORNER_FILES) $(ROUTE_DIR)/bmu_route.def,\
-  $(ECO_SETUP_MARGIN) $(PORT_BUFFER) $(HOLD_MARGIN) $(DRC_ITERATIONS) $(RCX_RULES) $(CORNER_SETTINGS),$(ROUTE_DIR)/bmu_route.odb))
+$(eval $(call content_stamp,$(STAMPS)/route_eco.sha,$(ROUTE_ECO) $(CORNER_FILES) $(ECO_INPUT).def,\
+  $(ECO_SETUP_MARGIN) $(PORT_BUFFER) $(HOLD_MARGIN) $(DRC_ITERATIONS) $(RCX_RULES) $(CORNER_SETTINGS),$(ECO_INPUT).odb))
 $(ROUTED).def: $(STAMPS)/route_eco.sha
 	rm -f $(ROUTE_DIR)/eco_summary.txt
-	RESULTS_DIR=$(ROUTE_DIR) INPUT_ODB=$(ROUTE_DIR)/bmu_route.odb CORNERS="$(TIMING_CORNERS)" \
+	RESULTS_DIR=$(ROUTE_DIR) INPUT_ODB=$(ECO_INPUT).odb CORNERS="$(TIMING_CORNERS)" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PORT_BUFFER=$(PORT_BUFFER) $(call PNR_RUN,$(ROUTE_ECO),$(ROUTE_DIR)/eco.log)
 	cat $(ROUTE_DIR)/eco_summary.txt
 endif
@@ -309,8 +352,8 @@ $(FINAL_DIR)/small/bmu.png: $(FINAL_DIR)/bmu.def scripts/top_picture.tcl
 # the chains of the final layout against the hand-off
 top-scan-check: $(FINAL_DIR)/scan_check.txt
 
-$(FINAL_DIR)/scan_check.txt: scripts/top_scan_check.tcl $(FINAL_DIR)/bmu.def $(SCAN_HANDOFF)
-	CHECK_DEF=$(FINAL_DIR)/bmu.def CHECK_CHAINS=$(SCAN_HANDOFF) CHECK_REPORT=$@.new \
+$(FINAL_DIR)/scan_check.txt: scripts/top_scan_check.tcl $(FINAL_DIR)/bmu.def $(TOP_CHAINS)
+	CHECK_DEF=$(FINAL_DIR)/bmu.def CHECK_CHAINS=$(TOP_CHAINS) CHECK_REPORT=$@.new \
 	  $(call OPENROAD_RUN,scripts/top_scan_check.tcl,$(FINAL_DIR)/scan_check.log) > /dev/null
 	mv $@.new $@
 	cat $@

@@ -11,7 +11,7 @@ GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_SLICE := $(GRADE_BUILD)/bmu_slice
 GRADE_TOP := $(GRADE_BUILD)/bmu
 GRADE_FINAL := $(GRADE_TOP)/final
-GRADE_HANDOFF := $(GRADE_TOP)/scan/scan_chains.txt
+GRADE_HANDOFF := $(GRADE_TOP)/route/scan_chains.txt
 
 CHECKS := $(GRADE_BUILD)/checks
 CHECKS_SRC := $(CHECKS)/src
@@ -241,12 +241,16 @@ grade-top-scan-check-test: grade-top-inputs
 	@echo "the top's scan check fails on two swapped flops of chain $(SWAP_CHAIN), as it should"
 
 # hand-off constraints of both levels, read back against the grade's own, into this folder
+# The layout is named old to make, so that the check never rebuilds it, and the results
+# are therefore made afresh on every run.
 grade-slice-handoff: grade-slice-inputs
+	rm -rf $(CHECKS_HANDOFF)/bmu_slice
 	$(MAKE) -f flow/flow.mk B=$(GRADE_SLICE) SDC_FILE=$(SLICE_SDC) HANDOFF_DIR=$(CHECKS_HANDOFF)/bmu_slice \
 	  -o $(GRADE_SLICE)/final.def -o $(GRADE_SLICE)/final.odb -o $(GRADE_SLICE)/final.spef \
 	  slice-handoff-sdc-check slice-handoff-sdc-test
 
 grade-top-handoff: grade-top-inputs
+	rm -rf $(CHECKS_HANDOFF)/bmu
 	$(MAKE) -f flow/top.mk TOP_BUILD=$(GRADE_TOP) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE)/views \
 	  HANDOFF_DIR=$(CHECKS_HANDOFF)/bmu -o $(GRADE_FINAL)/bmu.def -o $(GRADE_FINAL)/bmu.odb -o $(GRADE_FINAL)/bmu.spef \
 	  top-handoff-sdc-check top-handoff-sdc-test

@@ -36,6 +36,17 @@ M8_STRAP_WIDTH := 1.7
 # setup in capture is repaired as well, for the reset bypass's paths to the outputs
 TEST_SETUP_MARGIN := 0
 
+# M7 straps down the middle of each slice, where the sign-off command's drop analysis draws
+# the slice's current: one of VDD, and one of VSS on either side where the grid leaves room
+GRID_ECO := grade/grid_eco.tcl
+SLICE_STRAP_WIDTH := 0.544
+SLICE_STRAPS := VDD 0 VSS -0.9 VSS 0.9
+
+# no chain leaves the top for a slice from a slice's reset register, whose copies drive
+# that slice's rst_n
+CHAIN_ECO := grade/chain_eco.tcl
+CHAIN_END_AVOID := u_control.slice_rst_n_q*
+
 # the last misses are repaired on the routed database, on extracted wires, with 25 ps of
 # setup margin in the functional mode, and every input gets back a buffer of its own
 ROUTE_ECO := grade/eco_timing.tcl
@@ -62,6 +73,8 @@ TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP) SDC_FILE=constraints/bmu_1ghz.sdc TOP_RTL=
   "CTS_BUFFERS=$(TOP_CLOCK_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CLOCK_ROOT) LAYOUT_HOOK=$(LAYOUT_HOOK) \
   M8_STRAP_WIDTH=$(M8_STRAP_WIDTH) \
   PORT_CLOCK_LEVELS=$(PORT_CLOCK_LEVELS) TEST_SETUP_MARGIN=$(TEST_SETUP_MARGIN) \
+  GRID_ECO=$(GRID_ECO) SLICE_STRAP_WIDTH=$(SLICE_STRAP_WIDTH) "SLICE_STRAPS=$(SLICE_STRAPS)" \
+  CHAIN_ECO=$(CHAIN_ECO) 'CHAIN_END_AVOID=$(CHAIN_END_AVOID)' \
   ROUTE_ECO=$(ROUTE_ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PORT_BUFFER=$(PORT_BUFFER) \
   PNR_THREADS=$(GRADE_TOP_THREADS) SYNTH_THREADS=$(GRADE_TOP_THREADS)
 
@@ -110,4 +123,44 @@ grade-layout: grade-top
 # any stage of the top on its own, as grade-top-place or grade-top-global-route
 grade-top-%: grade-src grade-slice-views
 	$(MAKE) -f flow/top.mk $(TOP_SETTINGS) top-$*
+
+# maps of the drop at the floorplan, with each slice at the sign-off configuration's
+# macro_mw, on the released grid and with the straps of GRID_ECO
+DROP_MAP := $(GRADE_BUILD)/drop_map
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+DROP_MAP_SLICE_MW := 24.9
+DROP_MAP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(GRADE_SLICE)/views/bmu_slice.lef
+DROP_MAP_CASES := released with_straps
+drop_map_def = $(GRADE_TOP)/floorplan/$(if $(filter released,$(1)),bmu_floorplan.def,bmu_floorplan_grid.def)
+
+.PHONY: grade-drop-map
+grade-drop-map: $(foreach case,$(DROP_MAP_CASES),$(DROP_MAP)/$(case).txt)
+	@for case in $(DROP_MAP_CASES); do cat $(DROP_MAP)/$$case.txt; done
+
+$(DROP_MAP)/power.tsv:
+	mkdir -p $(@D)
+	{ printf 'instance\tcell\tworkload\n'; for slice in 0 1 2 3 4 5 6 7; do \
+	  printf 'u_slice%s\tbmu_slice\t%s\n' $$slice $$(awk 'BEGIN { print $(DROP_MAP_SLICE_MW) / 1000 }'); done; } > $@
+
+$(GRADE_TOP)/floorplan/bmu_floorplan_grid.def: grade-top
+	$(MAKE) -f flow/top.mk $(TOP_SETTINGS) top-floorplan-grid
+
+# The heat maps come from the GUI's session, run without a display. The released grid
+# fails the drop limit, so its run ends in error with a full report, which is kept.
+$(DROP_MAP)/%.txt: $(DROP_MAP)/power.tsv scripts/ir_drop.tcl scripts/ir_map.py $(GRADE_TOP)/floorplan/bmu_floorplan_grid.def
+	rm -rf $(DROP_MAP)/$*
+	mkdir -p $(DROP_MAP)/$*
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IR_CASE=workload IR_LEVEL=$* \
+	IR_LEF_FILES="$(DROP_MAP_LEFS)" IR_DEF=$(call drop_map_def,$*) IR_LIMIT=1.6 IR_SOURCES=signoff/bmu_1ghz.toml \
+	IR_POWER=$< IR_VOLTS=0.70 IR_OUT=$(DROP_MAP)/$* IR_REPORT=$(DROP_MAP)/$*_drop.txt \
+	IR_MAP_DIR=$(DROP_MAP)/$* IR_MAP_LAYERS="M6 M7 M8 M9" IR_MAP_GRID=2 \
+	  $(OPENROAD) -gui -exit -no_init -no_splash -threads 1 -log $(DROP_MAP)/$*.log scripts/ir_drop.tcl > /dev/null; \
+	  test -s $(DROP_MAP)/$*_drop.txt || { tail -5 $(DROP_MAP)/$*.log; exit 1; }
+	cp $(DROP_MAP)/$*_drop.txt $@.new
+	for rail in VDD VSS; do \
+	  python3 scripts/ir_map.py $(foreach layer,M6 M7 M8,$(DROP_MAP)/$*/workload_$*_workload_$${rail}_$(layer).csv) \
+	    --def $(call drop_map_def,$*) --lef $(GRADE_SLICE)/views/bmu_slice.lef --limit-mv 11.2 --spread-um 2 \
+	    --png $(DROP_MAP)/$*_$$rail.png >> $@.new || exit 1; done
+	mv $@.new $@
 
