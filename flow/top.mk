@@ -278,10 +278,13 @@ $(ROUTED).def: $(STAMPS)/grid_eco.sha
 .PHONY: top-floorplan-grid
 top-floorplan-grid: $(FLOORPLAN_DIR)/bmu_floorplan_grid.def
 
-$(FLOORPLAN_DIR)/bmu_floorplan_grid.def: $(GRID_ECO) $(FLOORPLAN_DIR)/bmu_floorplan.def
+$(eval $(call content_stamp,$(STAMPS)/floorplan_grid.sha,$(GRID_ECO) $(LOAD_FILES) $(FLOORPLAN_DIR)/bmu_floorplan.def,\
+  $(SLICE_STRAP_WIDTH) $(SLICE_STRAPS) $(LOAD_SETTINGS),$(FLOORPLAN_DIR)/bmu_floorplan.odb))
+$(FLOORPLAN_DIR)/bmu_floorplan_grid.def: $(STAMPS)/floorplan_grid.sha
 	RESULTS_DIR=$(FLOORPLAN_DIR) INPUT_ODB=$(FLOORPLAN_DIR)/bmu_floorplan.odb OUTPUT_NAME=bmu_floorplan_grid \
 	SLICE_STRAP_WIDTH=$(SLICE_STRAP_WIDTH) SLICE_STRAPS="$(SLICE_STRAPS)" \
 	  $(call PNR_RUN,$(GRID_ECO),$(FLOORPLAN_DIR)/grid_eco.log) > /dev/null
+	cat $(FLOORPLAN_DIR)/grid_eco.txt
 endif
 
 ifneq ($(CHAIN_ECO),)
@@ -292,10 +295,11 @@ TOP_CHAINS := $(ROUTE_DIR)/scan_chains.txt
 .PHONY: top-chain-eco
 top-chain-eco: $(ROUTED).def
 
-$(eval $(call content_stamp,$(STAMPS)/chain_eco.sha,$(CHAIN_ECO) $(CORNER_FILES) $(CHAIN_INPUT).def $(SCAN_HANDOFF),\
-  $(CHAIN_END_AVOID) $(DRC_ITERATIONS) $(CORNER_SETTINGS),$(CHAIN_INPUT).odb))
+$(eval $(call content_stamp,$(STAMPS)/chain_eco.sha,$(CHAIN_ECO) $(LOAD_FILES) $(CHAIN_INPUT).def $(SCAN_HANDOFF),\
+  $(CHAIN_END_AVOID) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) $(DRC_ITERATIONS) $(LOAD_SETTINGS),\
+  $(CHAIN_INPUT).odb))
 $(ROUTED).def $(TOP_CHAINS) &: $(STAMPS)/chain_eco.sha
-	RESULTS_DIR=$(ROUTE_DIR) INPUT_ODB=$(CHAIN_INPUT).odb OUTPUT_NAME=bmu_chain CORNERS="$(TIMING_CORNERS)" \
+	RESULTS_DIR=$(ROUTE_DIR) INPUT_ODB=$(CHAIN_INPUT).odb OUTPUT_NAME=bmu_chain \
 	CHAIN_FILE=$(SCAN_HANDOFF) CHAIN_END_AVOID='$(CHAIN_END_AVOID)' $(call PNR_RUN,$(CHAIN_ECO),$(ROUTE_DIR)/chain_eco.log)
 	cat $(ROUTE_DIR)/chain_eco.txt
 endif

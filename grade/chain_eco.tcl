@@ -1,10 +1,9 @@
 source $::env(FLOW_DIR)/top_load.tcl
 read_db $::env(INPUT_ODB)
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/timing.tcl
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 set pattern $::env(CHAIN_END_AVOID)
 
 # A top segment that ends on a slice's reset register drives that slice's scan_in from a
@@ -66,7 +65,8 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   if {![regexp {^\s+flop\s+\d+\s+(\S+)} $last -> last_name]} continue
   if {[string match u_slice* $last_name] || ![string match $pattern $last_name]} continue
   set before [lindex $lines [expr {$index - 2}]]
-  if {![regexp {^\s+flop\s+(\d+)\s+(\S+)} $before -> before_group before_name]
+  regexp {^\s+flop\s+(\d+)} $last -> last_group
+  if {![regexp {^\s+flop\s+(\d+)\s+(\S+)} $before -> before_group before_name] || $before_group != $last_group
       || [string match u_slice* $before_name] || [string match $pattern $before_name]} {
     error "chain eco: chain $chain ends its top segment on $last_name after $before, which cannot take its place"
   }
@@ -115,7 +115,16 @@ global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/chain_
 set drc $::env(RESULTS_DIR)/chain_eco_drc.rpt
 file delete $drc
 detailed_route -output_drc $drc -droute_end_iter $::env(DRC_ITERATIONS) -verbose 1
+set stream [open $drc]
+set count [regexp -all {violation type:} [read $stream]]
+close $stream
+if {$count} {
+  error "chain eco: $count router violations left, see $drc"
+}
 
+if {[llength $swaps]} {
+  lset lines 0 "[lindex $lines 0], reordered by grade/chain_eco.tcl"
+}
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $file [join $lines \n]
 close $file

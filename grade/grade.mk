@@ -143,20 +143,23 @@ $(DROP_MAP)/power.tsv:
 	{ printf 'instance\tcell\tworkload\n'; for slice in 0 1 2 3 4 5 6 7; do \
 	  printf 'u_slice%s\tbmu_slice\t%s\n' $$slice $$(awk 'BEGIN { print $(DROP_MAP_SLICE_MW) / 1000 }'); done; } > $@
 
-$(GRADE_TOP)/floorplan/bmu_floorplan_grid.def: grade-top
-	$(MAKE) -f flow/top.mk $(TOP_SETTINGS) top-floorplan-grid
+$(GRADE_TOP)/floorplan/bmu_floorplan_grid.def: grade-top-floorplan-grid
 
 # The heat maps come from the GUI's session, run without a display. The released grid
-# fails the drop limit, so its run ends in error with a full report, which is kept.
+# fails the drop limit, so its run ends in error with a full report, which is kept, and
+# each case must end with its expected verdict.
+DROP_MAP_VERDICT_released := FAIL
+DROP_MAP_VERDICT_with_straps := PASS
+
 $(DROP_MAP)/%.txt: $(DROP_MAP)/power.tsv scripts/ir_drop.tcl scripts/ir_map.py $(GRADE_TOP)/floorplan/bmu_floorplan_grid.def
-	rm -rf $(DROP_MAP)/$*
+	rm -rf $(DROP_MAP)/$* $(DROP_MAP)/$*_drop.txt
 	mkdir -p $(DROP_MAP)/$*
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IR_CASE=workload IR_LEVEL=$* \
 	IR_LEF_FILES="$(DROP_MAP_LEFS)" IR_DEF=$(call drop_map_def,$*) IR_LIMIT=1.6 IR_SOURCES=signoff/bmu_1ghz.toml \
 	IR_POWER=$< IR_VOLTS=0.70 IR_OUT=$(DROP_MAP)/$* IR_REPORT=$(DROP_MAP)/$*_drop.txt \
-	IR_MAP_DIR=$(DROP_MAP)/$* IR_MAP_LAYERS="M6 M7 M8 M9" IR_MAP_GRID=2 \
+	IR_MAP_DIR=$(DROP_MAP)/$* IR_MAP_LAYERS="M6 M7 M8" IR_MAP_GRID=2 \
 	  $(OPENROAD) -gui -exit -no_init -no_splash -threads 1 -log $(DROP_MAP)/$*.log scripts/ir_drop.tcl > /dev/null; \
-	  test -s $(DROP_MAP)/$*_drop.txt || { tail -5 $(DROP_MAP)/$*.log; exit 1; }
+	  grep -q '^ir workload $* $(DROP_MAP_VERDICT_$*) ' $(DROP_MAP)/$*_drop.txt || { tail -5 $(DROP_MAP)/$*.log; exit 1; }
 	cp $(DROP_MAP)/$*_drop.txt $@.new
 	for rail in VDD VSS; do \
 	  python3 scripts/ir_map.py $(foreach layer,M6 M7 M8,$(DROP_MAP)/$*/workload_$*_workload_$${rail}_$(layer).csv) \

@@ -6,6 +6,7 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set m7 [$tech findLayer M7]
 set strap_width [expr {round($::env(SLICE_STRAP_WIDTH) * $dbu)}]
+# far above the M7 spacing rule, so that a strap never crowds a route or another strap
 set clearance [expr {round(0.3 * $dbu)}]
 set straps $::env(SLICE_STRAPS)
 
@@ -78,9 +79,8 @@ foreach inst [$block getInsts] {
     set x [expr {$track_origin + round(double($wanted - $track_origin) / $track_step) * $track_step}]
     set at [format "%s %s strap at x %.3f" [$inst getName] $net_name [expr {double($x) / $dbu}]]
 
-    # cut rows: the slice's M6 straps and the M8 straps over it
-    # cut rows: the slice's M6 straps and the M8 straps over it, a micron in from its
-    # edges, so that the strap ends a micron inside the slice, clear of the channels' routes
+    # cut rows: the slice's M6 straps and the M8 straps over it, at least 2 um inside its
+    # outline, so that the strap ends well clear of the channels' routes
     set row_low [expr {[$box yMin] + 2 * $dbu}]
     set row_high [expr {[$box yMax] - 2 * $dbu}]
     set m6_rows [via_rows $net via6_7 [$box xMin] [$box xMax] $row_low $row_high]
@@ -97,10 +97,10 @@ foreach inst [$block getInsts] {
     # a strap of the same net already there serves, any other M7 shape beside it bars it
     set verdict add
     foreach other $m7_boxes {
-      lassign $other other_net ox_low oy_low ox_high oy_high
-      if {$oy_high < $y_low - $clearance || $oy_low > $y_high + $clearance} continue
-      if {$ox_high < $x_low - $clearance || $ox_low > $x_high + $clearance} continue
-      if {$other_net eq $net_name && $ox_low <= $x_high && $ox_high >= $x_low} {
+      lassign $other other_net other_x_low other_y_low other_x_high other_y_high
+      if {$other_y_high < $y_low - $clearance || $other_y_low > $y_high + $clearance} continue
+      if {$other_x_high < $x_low - $clearance || $other_x_low > $x_high + $clearance} continue
+      if {$other_net eq $net_name && $other_x_low <= $x_high && $other_x_high >= $x_low} {
         set verdict present
       } else {
         set verdict barred
@@ -109,7 +109,7 @@ foreach inst [$block getInsts] {
     }
     if {$verdict eq "barred"} {
       puts $record [format "%s: left out, M7 of %s at x %.3f to %.3f" $at $other_net \
-        [expr {double($ox_low) / $dbu}] [expr {double($ox_high) / $dbu}]]
+        [expr {double($other_x_low) / $dbu}] [expr {double($other_x_high) / $dbu}]]
       continue
     }
     dict set reached $net_name 1
