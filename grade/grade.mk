@@ -143,7 +143,8 @@ $(DROP_MAP)/power.tsv:
 	{ printf 'instance\tcell\tworkload\n'; for slice in 0 1 2 3 4 5 6 7; do \
 	  printf 'u_slice%s\tbmu_slice\t%s\n' $$slice $$(awk 'BEGIN { print $(DROP_MAP_SLICE_MW) / 1000 }'); done; } > $@
 
-$(GRADE_TOP)/floorplan/bmu_floorplan_grid.def: grade-top-floorplan-grid
+$(GRADE_TOP)/floorplan/bmu_floorplan_grid.def: grade-src grade-slice-views
+	$(MAKE) -f flow/top.mk $(TOP_SETTINGS) top-floorplan-grid
 
 # The heat maps come from the GUI's session, run without a display. The released grid
 # fails the drop limit, so its run ends in error with a full report, which is kept, and
@@ -159,7 +160,7 @@ $(DROP_MAP)/%.txt: $(DROP_MAP)/power.tsv scripts/ir_drop.tcl scripts/ir_map.py $
 	IR_POWER=$< IR_VOLTS=0.70 IR_OUT=$(DROP_MAP)/$* IR_REPORT=$(DROP_MAP)/$*_drop.txt \
 	IR_MAP_DIR=$(DROP_MAP)/$* IR_MAP_LAYERS="M6 M7 M8" IR_MAP_GRID=2 \
 	  $(OPENROAD) -gui -exit -no_init -no_splash -threads 1 -log $(DROP_MAP)/$*.log scripts/ir_drop.tcl > /dev/null; \
-	  grep -q '^ir workload $* $(DROP_MAP_VERDICT_$*) ' $(DROP_MAP)/$*_drop.txt || { tail -5 $(DROP_MAP)/$*.log; exit 1; }
+	  grep -q '^ir workload $* $(DROP_MAP_VERDICT_$*):' $(DROP_MAP)/$*_drop.txt || { tail -5 $(DROP_MAP)/$*.log; exit 1; }
 	cp $(DROP_MAP)/$*_drop.txt $@.new
 	for rail in VDD VSS; do \
 	  python3 scripts/ir_map.py $(foreach layer,M6 M7 M8,$(DROP_MAP)/$*/workload_$*_workload_$${rail}_$(layer).csv) \
