@@ -118,9 +118,11 @@ signoff-slice-1ghz: grade-layout
 signoff-1ghz: signoff-slice-1ghz
 	$(SIGNOFF) run signoff/bmu_1ghz.toml -j $(SIGNOFF_LEVEL_CORES)
 
+# the layouts' thread count is part of their stages' inputs, so the checks name the same
+# eight threads as make layout, or the top would be laid out again
 own-checks: layout
-	$(MAKE) -f flow/flow.mk slice-check slice-equiv-final
-	$(MAKE) -f flow/top.mk top-channels top-scan-check top-vt-share
+	$(MAKE) -f flow/flow.mk slice-check slice-equiv-final PNR_THREADS=8 SYNTH_THREADS=8
+	$(MAKE) -f flow/top.mk top-channels top-scan-check top-vt-share PNR_THREADS=8 SYNTH_THREADS=8
 	$(MAKE) -f flow/sim.mk sim-all
 	$(MAKE) -f flow/analysis.mk sram-activity ir-shift-slice ir-bist-slice ir-shift-top ir-bist-top ir-limit-test flat-timing \
 	  shift-skew shift-skew-test cell-counts
