@@ -28,7 +28,7 @@ bmu_1ghz,core_area_um2,266438
 bmu_1ghz,die_area_um2,275252
 bmu_1ghz,excepted_endpoints,4102
 bmu_1ghz,exceptions,11
-bmu_1ghz,hold_slack_ns,0.000949
+bmu_1ghz,hold_slack_ns,0.000951
 bmu_1ghz,max_delays_ns,6
 bmu_1ghz,period_ns,1
 bmu_1ghz,power_mw,224.483
@@ -36,7 +36,7 @@ bmu_1ghz,release_gcps_1ghz,8
 bmu_1ghz,setup_slack_ns,0
 bmu_1ghz,synth_cells,40632
 bmu_1ghz,timed_endpoints,81696
-bmu_1ghz,wire_length_um,654262
+bmu_1ghz,wire_length_um,654323
 bmu_eco,bench_alloc_gcps,6.4
 bmu_eco,bench_alloc_latency_cycles,6
 bmu_eco,bench_release_gcps,6.4
