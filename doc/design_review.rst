@@ -9,7 +9,9 @@ the R3 cases. The change of release 1.1 that keeps the BIST results after a run
 was reviewed in the same way, from the requirements and the change alone, and
 added the R4 cases. The plan of the 1 GHz grade, its constraints, layout
 settings and bench patch were reviewed in the same way and added the R5 cases,
-beside the G cases, which the grade's limits already carry. The bench runs named
+beside the G cases, which the grade's limits already carry. The grid and chain
+ECOs that closed the grade's top were reviewed in the same way, from the
+requirements and the change alone, and added the R6 cases. The bench runs named
 below are those of ``bmu_tb``.
 
 .. list-table::
@@ -211,3 +213,34 @@ below are those of ``bmu_tb``.
      - The bench patch measured the ``pclk`` period from its last two edges. It read 0 before ``pclk`` had risen twice, which would hang the sweep, and 12 across a stretched cycle.
      - The patch takes the grid from the period of the ``pclk`` generator, which it now names.
      - all twelve runs at 1.0 and 1.25 ns, R40
+   * - R6-1
+     - serious
+     - The drop figures of the straps came from the floorplan's analysis alone. The new M7 straps and their copied cuts had been through no rule check, no LVS and no drop analysis of the routed top, since the router does not check power shapes against each other.
+     - The whole sign-off runs of the routed top judge them.
+     - the grade top's ``--record`` and ``--release`` runs, R49 and R50
+   * - R6-2
+     - serious
+     - The analysis draws each slice's current at one point of each M6 strap, and the VDD strap puts a cut under that point, so most of the gain answers the model. Spread along the strap, the same current drops about 0.5 mV over the released grid's M6.
+     - The specification, the integration notes, the release notes and R48 say so, with the slice's own drop, analysed at all its M6 straps, on top.
+     - R48
+   * - R6-3
+     - serious
+     - The read-back of the hand-off constraints names the layout old to make, so make kept the results of an earlier layout, and the read-back that passed after the chain ECO had read the layout before it.
+     - The check removes its folder before each run, and every own check of the grade was run on the final layout.
+     - ``make -f grade/checks.mk grade-own-checks``, R51
+   * - R6-4
+     - moderate
+     - The chain ECO routed with the database's layers, did not count the router's violations, and did not check that the two flops share a scan group.
+     - It sets the routing layers as the timing ECO does, stops on any violation and on flops of two groups, and names itself in the rewritten chain file. Its three nets then routed slightly differently (0a6cae8).
+     - R48
+   * - R6-5
+     - low
+     - ``link_ready``'s scan input now hangs on the net of ``slice_rst_n_q[1]`` that also feeds slice 1's reset, one more load on a reset path.
+     - Left as is: the load is one scan input a few microns away, and the slew and hold of every pin pass.
+     - the grade top's electrical and slack checks, R49
+   * - R6-6
+     - low
+     - The drop maps hung on a phony target and were redone on every call, the floorplan's copy of the grid ECO followed dates only, and a failed analysis could leave an old report to be read.
+     - The maps follow the floorplan's stage, the copy follows content, and each case must end with its expected verdict.
+     - ``make -f grade/grade.mk grade-drop-map``, R48
+

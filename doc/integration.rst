@@ -565,7 +565,9 @@ bounds                                                            1.25 ns in ``s
 slice's link budget             450 ps                            400 ps, 550 ps on ``scan_out``
 clock trees                     RVT buffers                       SLVT buffers
 slice grid                      M5 straps every 10.8 um           M5 straps every 5.4 um
-top grid                        M8 straps of 1.6 um               M8 straps of 1.7 um
+top grid                        M8 straps of 1.6 um               M8 straps of 1.7 um, and M7
+                                                                  straps down each slice's middle
+                                                                  with cuts onto its M6 straps
 Liberty views                   ``build/handoff``                 ``build/handoff/1ghz``, timed at
                                                                   1.0 ns
 ==============================  ================================  ================================
@@ -575,26 +577,34 @@ files, and takes its GDS, netlists and chain files, which carry the same names.
 The chip's own timing of the ports must meet the same budgets at the faster
 clock, since the outside delays stay the same in time.
 
-Measured figures of the 1 GHz grade, each from R40 on the slice of afefed2 and
-the top of f4739b6, with power and drop at the typical corner:
+Measured figures of the 1 GHz grade, on the slice of afefed2 (R40, R41) and
+the top of 7b7996a (R49, R51), with power and drop at the typical corner:
 
 ================================================================  ============================
 Figure                                                            Value
 ================================================================  ============================
 power of the slice at the workload, its own run                   56.3 mW
 static IR drop of the slice, functional (limit 0.8%)              0.733%
-static IR drop of the top at the bumps, functional (limit 1.6%)   1.6457% VDD, open
-static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.424% and 0.664%
-static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.489% and 0.199%
+static IR drop of the top at the bumps, functional (limit 1.6%)   1.024% VDD, 1.213% VSS
+static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      0.788% and 0.664%
+static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.475% and 0.199%
+SRAM power of a sweep or BIST batch, each slice (limit 15 mW)     15 mW
 clock latency of the slice at SS                                  141 ps
 skew within shift groups 0 to 3 (limit 100 ps)                    60.8, 30.7, 24.8, 23.6 ps
 setup and hold slack of the slice, every mode                     +35.4 and +13.4 ps
-setup and hold slack between registers, flat across the levels    +30.25 and +13.90 ps
+setup and hold slack between registers, flat across the levels    +30.24 and +13.90 ps
 BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no
                                                                   failing slice, 11.37 us after
                                                                   the start
 ================================================================  ============================
 
-The grade's top is not released: its drop on VDD is over its limit, and the
-read-back of its hand-off constraints warns that slice 0's ``rst_n`` and
-``scan_in[14]`` switch as one (see *Release notes*).
+The grade's top carries M7 straps of its own over each slice, down the
+slice's middle, with cuts onto the slice's M6 supply straps. A slice that is
+laid out again for the grade must therefore keep M7 free and its M6 straps
+whole. The top's drop figure takes each slice's current at the middle of its
+M6 straps, as the drop analysis of the sign-off command does, and is
+optimistic in those terms (see *Release notes*). In the grade's chain files,
+chain 14's top segment ends on ``u_pool.g_home[6].u_free_link.link_ready``,
+with ``u_control.slice_rst_n_q[1]`` just before it, so that slice 0's
+``scan_in[14]`` is no copy of a slice reset. ``make handoff`` writes the
+grade's views to ``build/handoff/1ghz`` after the grade's own checks.

@@ -846,17 +846,25 @@ above the macro starts half a micron above the row. With the straps every
 grade's slice has M5 straps every 5.4 um, and blocks every part of a row that
 lies more than 8 um from a via on one of its rails (7 parts, 28 um of row).
 
-At the top the drop lies at the M7 straps that carry each slice's current down
-to its M6 straps, and in the M8 and M9 sheets above them. Under the same bumps
-and on the same layers the grade widens the M8 straps from 1.6 to 1.7 um every
-5.4 um, the widest that the 1 um spacing of straps over 1 um wide leaves. It
-keeps the released M9 straps, three of 3.2 um under each pad: wider ones change
-the drop by less than 0.01 points, the grid generator drops the middle one of
-three straps 1.6 um apart or closer, and the deck takes no M9 shape wider than
-4 um. The M7 straps stay 0.544 um wide, since M7 is the only layer on which the
-top's signals cross the slices. This grid leaves the top's drop on VDD about
-0.05 points over its share, which stays open (*Release notes*, Known
-weaknesses and limits).
+At the top the drop analysis draws each slice's current at the middle of each
+of the slice's M6 straps. With the released M7 straps every 10.8 um that point
+lies up to 5.4 um along a 0.288 um strap from the nearest cut, and that stretch
+held most of the top's drop (1.64% on VDD in the floorplan's analysis). Under
+the same bumps the grade widens the M8 straps from 1.6 to 1.7 um every 5.4 um,
+the widest that the 1 um spacing of straps over 1 um wide leaves, and keeps the
+released M9 straps, three of 3.2 um under each pad: wider ones change the drop
+by less than 0.01 points, the grid generator drops the middle one of three
+straps 1.6 um apart or closer, and the deck takes no M9 shape wider than 4 um.
+After routing, an M7 strap of VDD is added down the middle of each slice, with
+VSS straps 0.9 um to either side where the grid leaves room, each 0.544 um wide
+with the grid's cuts onto the slice's M6 straps and the M8 straps. The top's
+signals take no M7 track over a slice, so these straps cross no route. The
+floorplan's analysis then reads 0.654% on VDD and 0.830% on VSS, and the
+sign-off command's check of the routed top 1.024% and 1.213%, at the port clock
+buffers in T (R49). Spread along the strap, as the slice's cells draw it, a
+slice's current drops only about 0.5 mV over the M6 between two released
+straps, so the released model was pessimistic and the one with a cut under the
+point of draw is optimistic (*Release notes*, Known weaknesses and limits).
 
 The sweep and memory BIST keep the batches of the 800 MHz grade, and an SRAM
 access takes the same energy at either clock, so each batch draws 1.25 times
