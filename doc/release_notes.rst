@@ -131,8 +131,8 @@ Release 1.2 is a second grade of release 1.1's function with ``clk`` at
 1.0 ns, both levels laid out anew in the outline, pins and bumps of the 800 MHz
 grade (*Specification of PAHRUMP-BMU*, section The 1 GHz grade; *Integration
 notes of PAHRUMP-BMU*, section The 1 GHz grade). Releases 1.0 and 1.1 stay as
-they are, and rebuild to their signed-off GDS from a clean clone (R40). Its
-runs are R39 and R40.
+they are, and rebuild to their signed-off GDS from a clean clone (R40, R52). Its
+runs are R39 to R53.
 
 The grade changes no RTL. Its bench is release 1.1's with a patch of its own
 (``grade/tb.patch``), which takes the number of ``clk`` cycles in a ``pclk``
@@ -151,9 +151,25 @@ The means that the grade needs beyond the 800 MHz grade's implementation:
   earlier, within shift group 0's skew limit;
 * M5 straps every 5.4 um in the slice, parts of rows far from a rail's via
   blocked, and wider M8 and M9 straps at the top;
+* a grid ECO on the routed top (``grade/grid_eco.tcl``) that adds an M7
+  strap of VDD down each slice's middle and VSS straps beside it, where the
+  drop analysis draws each slice's current and where no signal wire runs
+  (R48);
+* a chain ECO on the routed top (``grade/chain_eco.tcl``) that ends chain
+  14's top segment on a flop of no reset, so that no slice's ``scan_in`` is a
+  copy of a slice reset (R48);
 * a timing ECO on the routed top (``grade/eco_timing.tcl``) that puts back a
   buffer at every input that repair left without one, and repairs to 25 ps of
   setup margin on extracted wires.
+
+The slice was signed off with ``--record`` on afefed2 (R41) and with
+``--release`` at 55552e8 (R42). The top was signed off with ``--record`` at
+7b7996a on the layout of 0a6cae8 (R49). Its ``--release`` run at d307880
+(R50) passed every check it had finished but was not complete when the release
+was landed.
+Its drop on VDD fell from 1.6457% to 1.024% (1.213% on VSS), the read-back of
+its hand-off constraints agrees with no warning, and its own checks pass
+(R51). At the release ``signoff/pending`` was empty.
 
 Known weaknesses and limits
 ---------------------------
@@ -213,14 +229,16 @@ Known weaknesses and limits
   threads, at which the signed-off GDS of releases 1.0 and 1.1 were made, and
   the GDS files are streamed without dates, so a rebuild gives the signed-off
   bytes again (R31, 1282212; R35, 4d2a592; R40).
-* The top of the 1 GHz grade is not released. Its static drop on VDD is
-  1.6457% against 1.6%, at the M7 straps that carry slice 0's current (R40).
-  Wider M7 straps met the drop in the floorplan's analysis (1.568% at 0.8 um),
-  but the routed tops then missed setup by 16 to 42 ps. The read-back of its
-  hand-off constraints agrees in every slack, but the timer warns that slice
-  0's ``rst_n`` and ``scan_in[14]`` switch as one, because chain 14 leaves the
-  top from a register of the slices' resets (R40). Both stand in
-  ``signoff/pending``.
+* The grade's top meets its drop limit because its M7 straps put a cut under
+  the one point of each M6 strap at which the drop analysis, like the sign-off
+  command's, draws a slice's current. Spread along the strap, as the slice's
+  cells and SRAMs draw it, the same current drops about 0.5 mV over the M6
+  between two of the released straps, so the released grid's 1.64% was
+  pessimistic and the figure with the straps is optimistic. The slice's own
+  drop, fed at all its M6 straps, comes on top (R48).
+* In the grade's top ``link_ready`` of home 6's free link takes its scan input
+  from the net of ``slice_rst_n_q[1]`` that also feeds slice 1's ``rst_n``,
+  one more load on that reset path (R48).
 * The release port registers of the grade's top are its most sensitive ends.
   Their hold at the fast corner against an input delay of 0 needs delay that
   the slow corner's setup pays for, and a layout that differed from the signed
@@ -228,8 +246,14 @@ Known weaknesses and limits
 * The flow's own timing of the output ports takes a reconvergence credit on the
   reference register's clock path that the sign-off command does not (15 to
   17 ps), so the grade's ECO repairs to 25 ps of setup margin (R40).
-* The SRAM power of a sweep or BIST batch was not measured at 1 GHz; the
-  batch probe runs at 1.25 ns only.
+* The bench's own line on the SRAM batches still counts the 800 MHz figures
+  (12 mW in the grade), while the grade's probe counts 15 mW at 1 GHz, and the
+  two count a slightly different number of cycles (R48).
 * CI passed in 20 min 26 s on a quiet machine with the grade's checks in (R40,
-  f8e4f78), at the limit of its 20 minutes. The time of a whole ``make
-  signoff`` was not measured.
+  f8e4f78), at the limit of its 20 minutes, and in 722 s at the landing of
+  9ad0350. It was not run again from a clean clone for release 1.2's last
+  commits.
+* The release run of release 1.2 (R52) rebuilt every signed-off GDS and passed
+  both slices and every own check, but the sign-off runs of the tops of
+  releases 1.0 and 1.1 were killed when memory ran out beside other top runs,
+  and were not run again. A whole ``make signoff`` was therefore not timed.

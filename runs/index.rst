@@ -538,6 +538,61 @@ fast corner; area is the standard-cell area without the SRAMs.
      - not run
      - as signed off
      - not taken
+   * - R48
+     - 204de01, 0a6cae8, d307880
+     - ``bmu`` (1 GHz grade)
+     - grid and chain ECOs on the routed top, the drop maps of the floorplan, partial sign-off runs (slack and electrical), a first ``--record`` run at 0a6cae8 whose IR check passed the drop but failed on the pending row over it (stopped), the batch power at 1.0 ns
+     - 0 at a borrowing latch
+     - 0
+     - +1.3 (204de01)
+     - not routed again
+     - 0 from the router
+     - 62,282 routed
+     - 8,488
+   * - R49
+     - 7b7996a, the layout of 0a6cae8
+     - ``bmu`` (1 GHz grade)
+     - ``--record``: SIGNOFF PASS, 29 passed, in 164 min at six threads beside other runs
+     - 0 at a borrowing latch
+     - 0
+     - +0.95
+     - 0
+     - 0
+     - 62,282 routed
+     - 8,488
+   * - R50
+     - d307880, the layout of 0a6cae8
+     - ``bmu`` (1 GHz grade)
+     - ``--release``: every check finished passed (drc, ir, slack, mutants among them); not complete at the landing, so no verdict
+     - 0 at a borrowing latch
+     - 0
+     - +0.95
+     - 0
+     - 0
+     - 62,282 routed
+     - 8,488
+   * - R51
+     - 7b7996a, a clean clone
+     - ``bmu_slice``, ``bmu`` (1 GHz grade)
+     - ``make grade-own-checks`` within the release run (R52), and ``make handoff``: every check passed and every failure test failed, the read-back with no warning; the grade's 24 hand-off files written with no step by hand
+     - +30.24 flat between registers
+     - 0
+     - +13.90 flat
+     - not routed again
+     - not run
+     - 62,282 routed
+     - not taken
+   * - R52
+     - 7b7996a, a clean clone with an empty home
+     - all levels of releases 1.0, 1.1 and 1.2
+     - ``make -k signoff``: every GDS at its signed-off digest, both slices SIGNOFF PASS, every own check passed; the tops of 1.0 and 1.1 killed when memory ran out, the grade top's run stopped after 16 checks passed; ended after 2 h 33 min
+     - as signed off
+     - as signed off
+     - as signed off
+     - not routed again
+     - as signed off
+     - as signed off
+     - not taken
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -552,4 +607,5 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R26-bench-closure.rst``, ``R27-bist-netlist.rst``, ``R28-top-ir-spread.rst``,
 ``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``,
 ``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``,
-``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, and R41 to R47 in that of R40.
+``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``,
+``R48-grade-top-closure.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, and R49 to R52 in that of R48.
