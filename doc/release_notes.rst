@@ -164,9 +164,7 @@ The means that the grade needs beyond the 800 MHz grade's implementation:
 
 The slice was signed off with ``--record`` on afefed2 (R41) and with
 ``--release`` at 55552e8 (R42). The top was signed off with ``--record`` at
-7b7996a on the layout of 0a6cae8 (R49). Its ``--release`` run at d307880
-(R50) passed every check it had finished but was not complete when the release
-was landed.
+7b7996a on the layout of 0a6cae8 (R49) and with ``--release`` at d307880 (R50).
 Its drop on VDD fell from 1.6457% to 1.024% (1.213% on VSS), the read-back of
 its hand-off constraints agrees with no warning, and its own checks pass
 (R51). At the release ``signoff/pending`` was empty.

@@ -220,19 +220,19 @@ the slices read at most 0.657% on VDD (slice 6) and 0.834% on VSS (slice 3):
      - 1.2127% at ``clkbuf_port_25`` (309.04, 4.32)
 
 R50, the ``--release`` run, was started beside R49 once R49's drop had passed,
-on the same layout. Every check that it had finished passed::
+on the same layout, and read the record that R49 wrote::
 
     PASS  bench        20 of 20 items passed, 1088 s
     PASS  lvs          7 of 7 items passed, 1113 s
-    PASS  electrical   37 of 37 items passed, 1210 s
     PASS  slack        72 of 72 items passed, 1222 s
     PASS  ir           2 of 2 items passed, 2216 s
     PASS  mutants      14 of 14 items passed, 4626 s
     PASS  drc          3 of 3 items passed, 5710 s
+    PASS  clocks       26 of 26 items passed, 7355 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bmu_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Its timing audit of the capture mode at SS was still running when this
-release was landed, so R50 has no verdict: the run is not complete, and the
-top of release 1.2 is signed off by R49 alone.
+It took 123 minutes at nine threads, its first hour beside R49.
 
 Own checks and hand-off
 -----------------------

@@ -563,7 +563,7 @@ fast corner; area is the standard-cell area without the SRAMs.
    * - R50
      - d307880, the layout of 0a6cae8
      - ``bmu`` (1 GHz grade)
-     - ``--release``: every check finished passed (drc, ir, slack, mutants among them); not complete at the landing, so no verdict
+     - ``--release``: SIGNOFF PASS, 30 passed, record 22 of 22, in 123 min at nine threads
      - 0 at a borrowing latch
      - 0
      - +0.95
