@@ -141,6 +141,20 @@ figures:
      - see the record run
      - see the record run
 
+The slice's own sign-off was run again on this machine first, because the top's
+IR check reads the slice's report: ``signoff run signoff/bmu_slice_1ghz.toml``
+gave SIGNOFF PASS, 29 passed, record 19 of 19, in 34 minutes, with the control
+mutants at 18 of 20, since the prover stopped on slice mutant 95 (a known
+weakness, *Release notes*). The first partial run of the top stopped its IR
+check on the missing report::
+
+    ERROR ir           0 of 1 items passed, 701 s
+            error run: macro.report: there is no file build/signoff/bmu_slice_1ghz/report.json
+
+A release run started at 17:32 at six threads, and a first clean clone at
+204de01, were stopped unfinished when the layout or the plan changed, and
+decided nothing.
+
 The flow's setup of -0.0 ps is that of the borrowing lockup latches, and the
 -17 ps after the timing ECO is the flow's own reading of output ports, whose
 reconvergence credit the sign-off command does not take (R40). The partial

@@ -541,7 +541,7 @@ fast corner; area is the standard-cell area without the SRAMs.
    * - R48
      - 204de01, 0a6cae8, d307880
      - ``bmu`` (1 GHz grade)
-     - grid and chain ECOs on the routed top, the drop maps of the floorplan, partial sign-off runs (slack and electrical), a first ``--record`` run at 0a6cae8 whose IR check passed the drop but failed on the pending row over it (stopped), the batch power at 1.0 ns
+     - grid and chain ECOs on the routed top, the drop maps of the floorplan, partial sign-off runs (slack and electrical), a first ``--record`` run at 0a6cae8 whose IR check passed the drop but failed on the pending row over it (stopped), the slice's plain sign-off on this machine (SIGNOFF PASS, 29 passed), the batch power at 1.0 ns; a first ``--release`` start and a first clean clone were stopped unfinished and decided nothing
      - 0 at a borrowing latch
      - 0
      - +1.3 (204de01)
