@@ -77,50 +77,76 @@ early-1ghz:
 	$(SIGNOFF) run signoff/bmu_1ghz.toml --early build/1ghz/bmu/synth/bmu.v --out $(SIGNOFF_OUT)/early-bmu_1ghz -j $(SIGNOFF_CORES)
 
 # whole sign-off of every level of every release, with the project's own checks beside
-# them: release 1.0, the ECO of release 1.1 on its routed top, and the 1 GHz grade. Up to
-# three parts run side by side, each sign-off at SIGNOFF_LEVEL_CORES threads, and make -k
-# signoff runs every part and reports each failure.
-SIGNOFF_PARTS := 3
-SIGNOFF_LEVEL_CORES := 4
+# them: release 1.0, the ECO of release 1.1 on its routed top, and the 1 GHz grade. make -k
+# signoff runs every part and reports each failure. The parts fit the machine's 15 cores
+# and 47 GB alone (README, Build and test): the five layouts at eight threads; then both
+# slices' sign-offs at SIGNOFF_SLICE_CORES threads beside the three kinds of own checks;
+# then the three tops' sign-offs at SIGNOFF_TOP_CORES threads, each started as soon as its
+# slice has passed. make gives a free place to the first ready part in the list below, so
+# the own checks start before the tops, and at most SIGNOFF_PARTS recipes run at once: no
+# more than three top sign-offs (each up to 11 GB) and one own check share the memory.
+# Each part prints its start and end.
+SIGNOFF_PARTS := 4
+SIGNOFF_SLICE_CORES := 4
+SIGNOFF_TOP_CORES := 5
+part_start = @echo "PART $@ start $$(date -u +%FT%TZ)"
+part_end = @echo "PART $@ end $$(date -u +%FT%TZ)"
 
 .PHONY: layout eco-layout grade-layout signoff signoff-parts signoff-slice signoff-top signoff-eco \
   signoff-slice-1ghz signoff-1ghz own-checks eco-own-checks grade-own-checks handoff
 
 # the signed-off GDS of release 1.0 comes from eight threads at both levels
 layout:
+	$(part_start)
 	$(MAKE) -f flow/flow.mk slice-all PNR_THREADS=8 SYNTH_THREADS=8
 	$(MAKE) -f flow/top.mk top-final top-views PNR_THREADS=8 SYNTH_THREADS=8
+	$(part_end)
 
 eco-layout: layout
+	$(part_start)
 	$(MAKE) -f eco/eco.mk eco-src eco-layout
+	$(part_end)
 
 grade-layout:
+	$(part_start)
 	$(MAKE) -f grade/grade.mk grade-src grade-layout
+	$(part_end)
 
 signoff:
 	$(MAKE) -j $(SIGNOFF_PARTS) signoff-parts
 
-signoff-parts: signoff-slice signoff-top signoff-eco signoff-slice-1ghz signoff-1ghz own-checks eco-own-checks \
-  grade-own-checks
+signoff-parts: signoff-slice signoff-slice-1ghz own-checks eco-own-checks grade-own-checks \
+  signoff-top signoff-eco signoff-1ghz
 
 signoff-slice: layout
-	$(SIGNOFF) run signoff/bmu_slice.toml -j $(SIGNOFF_LEVEL_CORES)
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu_slice.toml -j $(SIGNOFF_SLICE_CORES)
+	$(part_end)
 
 signoff-top: signoff-slice
-	$(SIGNOFF) run signoff/bmu.toml -j $(SIGNOFF_LEVEL_CORES)
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu.toml -j $(SIGNOFF_TOP_CORES)
+	$(part_end)
 
 signoff-eco: signoff-slice eco-layout
-	$(SIGNOFF) run signoff/bmu_eco.toml -j $(SIGNOFF_LEVEL_CORES)
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu_eco.toml -j $(SIGNOFF_TOP_CORES)
+	$(part_end)
 
 signoff-slice-1ghz: grade-layout
-	$(SIGNOFF) run signoff/bmu_slice_1ghz.toml -j $(SIGNOFF_LEVEL_CORES)
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu_slice_1ghz.toml -j $(SIGNOFF_SLICE_CORES)
+	$(part_end)
 
 signoff-1ghz: signoff-slice-1ghz
-	$(SIGNOFF) run signoff/bmu_1ghz.toml -j $(SIGNOFF_LEVEL_CORES)
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu_1ghz.toml -j $(SIGNOFF_TOP_CORES)
+	$(part_end)
 
 # the layouts' thread count is part of their stages' inputs, so the checks name the same
 # eight threads as make layout, or the top would be laid out again
 own-checks: layout
+	$(part_start)
 	$(MAKE) -f flow/flow.mk slice-check slice-equiv-final PNR_THREADS=8 SYNTH_THREADS=8
 	$(MAKE) -f flow/top.mk top-channels top-scan-check top-vt-share PNR_THREADS=8 SYNTH_THREADS=8
 	$(MAKE) -f flow/sim.mk sim-all
@@ -128,16 +154,21 @@ own-checks: layout
 	  shift-skew shift-skew-test cell-counts
 	$(MAKE) batch-power batch-power-test
 	$(MAKE) handoff-sdc-check handoff-sdc-check-test
+	$(part_end)
 
 # the same checks of the top on the ECO's layout of release 1.1, with the released slice,
 # whose power in shift and BIST comes from the release's analysis of it
 eco-own-checks: eco-layout
+	$(part_start)
 	$(MAKE) -f flow/analysis.mk ir-shift-slice ir-bist-slice
 	$(MAKE) -f eco/checks.mk eco-own-checks
+	$(part_end)
 
 # the same checks on both levels of the 1 GHz grade
 grade-own-checks: grade-layout
+	$(part_start)
 	$(MAKE) -f grade/checks.mk grade-own-checks
+	$(part_end)
 
 # pictures of both routed levels for the documents, the top's of release 1.1, and the
 # routed top of the 1 GHz grade
