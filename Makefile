@@ -102,12 +102,18 @@ layout:
 	$(MAKE) -f flow/top.mk top-final top-views PNR_THREADS=8 SYNTH_THREADS=8
 	$(part_end)
 
-eco-layout: layout
+# release 1.1's patched copies, made once before both layouts that read them, since two
+# makes writing them at once would clash
+.PHONY: eco-copies
+eco-copies:
+	$(MAKE) -f eco/eco.mk eco-src
+
+eco-layout: layout eco-copies
 	$(part_start)
 	$(MAKE) -f eco/eco.mk eco-src eco-layout
 	$(part_end)
 
-grade-layout:
+grade-layout: eco-copies
 	$(part_start)
 	$(MAKE) -f grade/grade.mk grade-src grade-layout
 	$(part_end)

@@ -19,14 +19,14 @@ ECO_STAMPS := $(ECO_TOP)/stamps
 eco-src: $(ECO_SRC)/rtl.stamp $(ECO_SRC)/tb.stamp
 
 $(ECO_SRC)/%.stamp: eco/%.patch $(wildcard rtl/*.sv tb/*.sv)
-	rm -rf $(ECO_SRC)/new
-	mkdir -p $(ECO_SRC)/new
-	cp -r $* $(ECO_SRC)/new/
-	cd $(ECO_SRC)/new && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/$<
-	if diff -r -q $(ECO_SRC)/new/$* $(ECO_SRC)/$* > /dev/null 2>&1; then \
-	  rm -rf $(ECO_SRC)/new; test -f $@ || touch $@; \
+	rm -rf $(ECO_SRC)/new-$*
+	mkdir -p $(ECO_SRC)/new-$*
+	cp -r $* $(ECO_SRC)/new-$*/
+	cd $(ECO_SRC)/new-$* && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/$<
+	if diff -r -q $(ECO_SRC)/new-$*/$* $(ECO_SRC)/$* > /dev/null 2>&1; then \
+	  rm -rf $(ECO_SRC)/new-$*; test -f $@ || touch $@; \
 	else \
-	  rm -rf $(ECO_SRC)/$*; mv $(ECO_SRC)/new/$* $(ECO_SRC)/$*; rm -rf $(ECO_SRC)/new; touch $@; \
+	  rm -rf $(ECO_SRC)/$*; mv $(ECO_SRC)/new-$*/$* $(ECO_SRC)/$*; rm -rf $(ECO_SRC)/new-$*; touch $@; \
 	fi
 
 # the patched RTL synthesized as the release was

@@ -91,14 +91,14 @@ grade-copies: $(GRADE_SRC)/rtl.stamp $(GRADE_SRC)/tb.stamp
 # a copy is replaced, and its stamp renewed, only when its content changes
 define grade_copy
 $(GRADE_SRC)/$(1).stamp: $(ECO_SRC)/$(1).stamp $(wildcard grade/$(1).patch)
-	rm -rf $(GRADE_SRC)/new
-	mkdir -p $(GRADE_SRC)/new
-	cp -r $(ECO_SRC)/$(1) $(GRADE_SRC)/new/
-	$(if $(wildcard grade/$(1).patch),cd $(GRADE_SRC)/new && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/grade/$(1).patch)
-	if diff -r -q $(GRADE_SRC)/new/$(1) $(GRADE_SRC)/$(1) > /dev/null 2>&1; then \
-	  rm -rf $(GRADE_SRC)/new; test -f $$@ || touch $$@; \
+	rm -rf $(GRADE_SRC)/new-$(1)
+	mkdir -p $(GRADE_SRC)/new-$(1)
+	cp -r $(ECO_SRC)/$(1) $(GRADE_SRC)/new-$(1)/
+	$(if $(wildcard grade/$(1).patch),cd $(GRADE_SRC)/new-$(1) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/grade/$(1).patch)
+	if diff -r -q $(GRADE_SRC)/new-$(1)/$(1) $(GRADE_SRC)/$(1) > /dev/null 2>&1; then \
+	  rm -rf $(GRADE_SRC)/new-$(1); test -f $$@ || touch $$@; \
 	else \
-	  rm -rf $(GRADE_SRC)/$(1); mv $(GRADE_SRC)/new/$(1) $(GRADE_SRC)/$(1); rm -rf $(GRADE_SRC)/new; touch $$@; \
+	  rm -rf $(GRADE_SRC)/$(1); mv $(GRADE_SRC)/new-$(1)/$(1) $(GRADE_SRC)/$(1); rm -rf $(GRADE_SRC)/new-$(1); touch $$@; \
 	fi
 endef
 $(eval $(call grade_copy,rtl))
