@@ -216,6 +216,10 @@ twice in one lease.
 Order and latency
 ~~~~~~~~~~~~~~~~~
 
+This subsection and the next describe releases 1.0 to 1.2. Release 2.0
+differs in latency, in the order of one slice's responses to different ports
+and in its sustained rate (section Release 2.0).
+
 * Requests of every port to queues of one home slice are served one at a time
   in the order in which the slice takes them, and their responses appear in
   that order.
@@ -617,3 +621,127 @@ Requests that meet on one resource
      - APB registers are served; core-side registers answer ``apb_slverr`` at once
    * - APB access in flight at a reset of either side
      - abandoned on both sides, never replayed
+
+Release 2.0
+-----------
+
+Release 2.0, the queued crossbar, has the outline, pins, port names and
+widths, port budgets, statuses and registers of release 1.1, and its function.
+Every port holds its accepted requests or releases in one queue for each home
+slice, so a transfer that waits for a busy home holds none for another home,
+and a response that waits for a busy port holds none for another port. This
+section gives what differs. Everything else in this document holds for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Release 1.1
+     - Release 2.0
+   * - allocation latency without contention
+     - 6 cycles
+     - 7 cycles
+   * - buffering of each ingress and release port
+     - one two-entry FIFO
+     - one port register and one queue of 3 entries for each home slice
+   * - requests of several ports to one home slice
+     - round robin
+     - oldest first by the edge at which each entered its queue, round robin among equals
+   * - responses of several slices to one port
+     - round robin
+     - oldest first by the edge at which each reached the top, round robin among equals
+   * - responses of one slice to different ports
+     - in the order in which the slice took the requests
+     - in any order relative to each other
+
+Order and latency
+~~~~~~~~~~~~~~~~~
+
+* Without contention a response is presented 7 cycles after the edge that
+  accepted its request: ``alloc_rsp_valid`` is high in the cycle after the
+  seventh rising edge. The specification's bound stays 9 cycles.
+* Requests of one port to queues of one home slice are served in port order,
+  so back-to-back requests to one queue from one port get consecutive cells.
+  Their responses are presented at that port in the same order.
+* Responses of one home slice to different ports may be presented in any
+  order relative to each other. Every other rule of section Order and latency
+  holds.
+
+Ready
+~~~~~
+
+An accepted request is taken into the port's register and enters the queue of
+its home slice at that port at the first edge before which that queue holds
+fewer than 3 entries. ``alloc_req_ready`` is low in the cycle after an edge
+after which the port register holds a request whose queue holds 3 entries,
+and only then, apart from resets and BIST. It is high again in the cycle after
+the first edge after which that queue holds fewer than 3 entries, and the
+request enters the queue at the edge that ends that cycle, where the port can
+take a new one. So a port can hold 4 requests for one home slice (3 in the
+queue and 1 in the register) before it refuses, and a refusal lasts at least
+one cycle. ``rel_ready`` follows the same rule for releases, by the home slice
+of the page.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+Each slice takes one request and one release a cycle, and the block takes
+eight requests and eight releases a cycle, 6.4 G cells/s each way at 800 MHz,
+whenever the ports' transfers reach each home slice at one a cycle on
+average, with releases spread over the banks as in section Release. The peak
+no longer depends on a drain. A backlog that earlier traffic left at a home is
+held in that home's queues, and it costs at most the refusals that bring it,
+with the variation of the home's arrivals from cycle to cycle, within them.
+
+The bench measures this in the ``contention`` run. From each of several random
+starts, seeds 1, 6 and 8 among them, it sends 400 cycles of full-rate random
+traffic to every home and then 400 cycles of the hot-queue workload with no
+drain, and counts a window of 1,000 cycles in which every port offers a request
+and a release in every cycle. For each window it prints the requests and
+releases accepted, the transfers refused at the ports (edges at which a port's
+valid was high and its ready low), and for each slice the issues that it
+skipped (cycles in which it held a request in its ``req`` receive buffer and
+issued none). It then prints the lowest window of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Required
+   * - ``alloc_gcps_after_random``
+     - requests accepted in the lowest window, in G cells/s at 800 MHz (count x 0.8 / 1,000)
+     - 6.4, that is 8,000 of 8,000
+   * - ``release_gcps_after_random``
+     - releases accepted in the lowest window, the same way
+     - 6.4, that is 8,000 of 8,000
+   * - ``alloc_gcps``, ``release_gcps``
+     - the workload run's steady window, as in release 1.1
+     - 6.4
+   * - ``alloc_latency_cycles``
+     - the largest latency without contention
+     - 7
+
+At the full rate a request is answered within about 40 cycles of its
+acceptance, so the 64 tags of a port never limit the rate.
+
+Resets
+~~~~~~
+
+Each reset acts as in section Resets, and the ready outputs fall and rise at
+the same edges. In addition:
+
+* A core reset empties every port register and queue, of requests and of
+  releases, and every response held at the top, at the edge at which the
+  logic behind the ports is reset. Requests held there get no response, and
+  the requester drops their tags. Releases held there are dropped, as the
+  leases they belong to end with the reset.
+* No port is ready while the logic behind it is in reset. After a core reset
+  the first request accepted, at the first edge at which ``alloc_req_ready``
+  is high again, is answered 7 cycles later, and the first release is
+  accepted at the first edge at which ``rel_ready`` is high.
+* An APB reset alone leaves every queue and the traffic running.
+* A BIST start closes the ports as in section Memory BIST. Every request
+  accepted before, including those in the queues, is answered before the run
+  starts, and accepted releases are dropped. After the run the ports reopen
+  with every queue empty, and the first access is as after a core reset.

@@ -919,3 +919,469 @@ Budgets of the grade
    * - SLVT share of each level
      - 32%
      - 32%
+
+Release 2.0, the queued crossbar
+--------------------------------
+
+Release 2.0 removes head-of-line blocking from the top. In releases 1.0 to 1.2
+each ingress and release port holds its requests in one two-entry FIFO, and
+each slice's ``rsp`` receive buffer is one FIFO, so a request that waits for a
+busy home holds back the port's requests to every other home, and a response
+that waits for a busy port holds back the slice's responses to every other
+port. Under a full load that is out of step the block can then settle at 6.4 or
+3.6 transfers a cycle (R33). Release 2.0 gives every port one queue for each
+home and lets each slice's responses leave by port. It keeps release 1.1's
+function, release 1.0's slices as signed off, the 800 MHz clock, the outline,
+pins, bumps, supply layers, modes, IR shares and port budgets, so that a chip
+can take it in place of release 1.1.
+
+Its configuration is ``bmu_voq``. The top module stays ``bmu``, and its clocks,
+modes, port prefixes and instance names are those of release 1.1. The changed
+modules are whole files under ``voq/rtl/``, with the names of the released
+modules that they replace, the bench changes are ``voq/tb.patch``, applied after
+release 1.1's bench patch, and the build is ``build/voq``. The top is synthesized
+and laid out anew. What is seen at the ports is given in *Interface of
+PAHRUMP-BMU*, section Release 2.0.
+
+Queues and storage
+~~~~~~~~~~~~~~~~~~
+
+An accepted request or release is taken into a port register and moved at the
+next edge into the queue of its home at that port. Each home's arbiter chooses
+one of the eight queue heads that name it. A slice's responses enter a storage
+in which every entry keeps its own port and tag, and each port's arbiter
+chooses among the slices' oldest responses for that port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - Release 1.1
+     - Release 2.0
+     - Entries
+     - Width
+     - Flip-flops
+   * - ingress port register
+     - head of the FIFO
+     - one a port
+     - 8
+     - 25 (queue 12, copies 5, close 1, tag 6, valid 1)
+     - 200
+   * - request queues
+     - two-entry FIFO a port, 384 flip-flops
+     - 64 (eight a port, one a home), ``QUEUE_DEPTH`` 3
+     - 192
+     - 27 (local queue 9, copies 5, close 1, tag 6, stamp 6)
+     - 5,184
+   * - release port register
+     - head of the FIFO
+     - one a port
+     - 8
+     - 19 (page 14, cell 4, valid 1)
+     - 152
+   * - release queues
+     - two-entry FIFO a port, 288 flip-flops
+     - 64, ``QUEUE_DEPTH`` 3
+     - 192
+     - 21 (local page 11, cell 4, stamp 6)
+     - 4,032
+   * - queue state
+     - FIFO valid bits
+     - count, read and write pointer of each queue
+     - 128
+     - 6
+     - 768
+   * - home arbitration
+     - round-robin mask
+     - arrival counter and oldest set of each home, both directions, beside the mask
+     - 16
+     - 14
+     - 224
+   * - ``rsp`` receive side of each slice
+     - 8-entry FIFO, slack 5, 1,280 flip-flops
+     - ``RSP_DEPTH`` 12, slack 5, out of order
+     - 96
+     - 38 (page 14, cell 4, status 2, port 3, tag 6, stamp 8, valid 1)
+     - 3,648
+   * - order of each slice's responses
+     - none
+     - age matrix of 12 entries
+     - 8
+     - 66
+     - 528
+   * - port arbitration
+     - round-robin mask
+     - arrival counter and oldest set of each port, beside the mask
+     - 8
+     - 16
+     - 128
+   * - ``cls_out`` receive side
+     - 8-entry FIFO, slack 5
+     - unchanged
+     -
+     -
+     -
+
+The storage adds 14,864 flip-flops and removes about 2,060 (the port FIFOs and
+the ``rsp`` FIFOs with their pointers). Each unit of queue depth costs 2,304
+flip-flops of data (64 entries of 21 bits and 64 of 15) and 768 of stamps. The
+tag FIFO of each slice keeps its 16 entries. It is now popped as a response
+enters the storage, and covers only the requests between the home arbiter and
+the top's ``rsp`` input register (link register, the slice's 8-entry receive
+buffer, its pipeline and the link back, 13 at most), so it never limits the
+rate.
+
+The ``cls_out`` receive side stays a FIFO. A slice sends one close update for
+about 16 requests, so the eight homes' ``cls_in`` links see about one update in
+two cycles in all, and a head waits for a busy home rarely and for a cycle. The
+three entries that the slack leaves are not expected to fill. The bench counts
+the issues that each slice skips, which would show a ``cls_out`` ready that
+stops a slice.
+
+Queue depth
+~~~~~~~~~~~
+
+The depth is set by the rate after random traffic. The bench sends full-rate
+random traffic for 400 cycles, then the hot-queue workload for 400 cycles with
+no drain (port ``p`` sends to home ``(p + e) mod 8`` at edge ``e``), and then
+counts a window of 1,000 cycles, which must take all 8,000 requests and 8,000
+releases. In the window the offered load equals the capacity, so the backlog
+that the earlier traffic left at a home never drains. It can only be trimmed,
+by one for each refused transfer, because the refused port then offers nothing
+in that cycle.
+
+The backlog is bounded here rather than measured, because release 1.1 cannot
+show it. Its port FIFOs hold a port back long before a home's backlog builds
+up. Under random traffic a home receives in each cycle a binomial
+number of requests (eight tries at one in eight), mean 1 and variance 7/8, and
+issues one. Its backlog is a random walk with no drift, held at zero from
+below. After ``n`` cycles it is spread as a half-normal of
+``sigma = sqrt(0.875 n)``, 18.7 at 400 cycles, with a mean of
+``sigma * sqrt(2/pi)``, 14.9. About one home in three then stands above 17, and
+in half of the random starts the fullest of the eight stands above 32. The
+storage caps these figures, since a port whose queue is full is refused.
+
+In the hot-queue workload the ports, while they are in step, send together one
+request to each home in each cycle. A port that was refused holds its request for the same home,
+so its sequence slips by one edge. With ports out of step, a home receives
+from 0 to 8 requests in a cycle and exactly eight in any eight cycles, so its
+backlog ripples by up to seven above its level. Every cycle in which the
+ripple finds a full queue trims that home by one and moves the ripple of the
+others. The trimming ends when every home's backlog plus its ripple fits its
+storage. A home over its storage is trimmed at least once in eight cycles.
+After the random traffic it holds at most its 24 queue entries and the eight
+port registers, 15 above the 17 that fit with the ripple, so the trimming ends
+within about 120 of the 400 cycles (an estimate).
+
+With the oldest head served first, a home's eight queues drain in the order of
+arrival, like one FIFO. A port reaches each home once in eight cycles, so at a
+home whose requests wait ``W`` cycles it holds ``ceil(W/8)`` entries, and the
+limit of one queue and that of the eight queues together meet at
+``W = 8 QUEUE_DEPTH``. A home takes the window without a refusal when
+
+    backlog + 7 <= 8 x QUEUE_DEPTH.
+
+The slice's ``req`` receive buffer is counted apart. It keeps its ready high
+up to 4 stored requests (8 entries, slack 4), and while the slice issues every
+cycle it holds none. A slice can therefore skip four issues in the window, for
+example when its stash runs empty, before the top's queues see it. Each later
+skip adds one to the home's backlog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Room for backlog (``8 x QUEUE_DEPTH`` less the ripple of 7)
+     - Homes trimmed after 400 random cycles (estimate)
+     - Queue flip-flops with stamps
+   * - 2
+     - 9
+     - about 6 in 10, the average home (15) among them
+     - 5,888 (5-bit stamps)
+   * - 3
+     - 17
+     - about 1 in 3
+     - 9,216
+   * - 4
+     - 25
+     - about 1 in 5
+     - 12,288
+
+``QUEUE_DEPTH`` is 3 for the request queues and for the release queues. The
+average home fits with two entries to spare, the homes that random traffic
+left fuller are trimmed in the hot-queue workload, and each slice keeps four
+skipped issues of margin in its receive buffer. A depth of 4 would halve the
+trimmed homes for 3,072 more flip-flops in T, which is already the densest
+tile (see Budgets). A home that is trimmed stands at the brink in the window,
+so a fifth skipped issue of that slice costs one transfer. The bench prints
+refusals and skipped issues for each window to show it.
+
+The release side follows the same bound. Random releases spread over the
+homes in the same way, the workload's releases go to home ``(p + e) mod 8`` as
+its requests do, and the slice's ``rls`` receive buffer (8 entries, slack 4)
+takes the part of the ``req`` buffer for the cycles in which a bank's queue is
+full.
+
+Response storage
+~~~~~~~~~~~~~~~~
+
+In the window each port sends one request a cycle and reaches every home once
+in eight cycles, and each home's wait stays the same from one cycle to the
+next. The port's responses then come back with the same spacing, so at most
+eight responses for one port enter the top in any eight cycles. A port takes
+one response a cycle, oldest first, so none waits more than seven cycles (eight
+entering in one cycle, the last served seven cycles later). A slice delivers
+at most one response a cycle, so it holds at most seven that wait. With the
+link's slack of 5 the storage needs
+
+    RSP_DEPTH = 7 + 5 = 12 entries.
+
+The receiver raises ready while at least 5 entries are free, counted after the
+entries removed at that edge, wherever they stood. Release 1.1's round robin
+let a late slice wait up to seven cycles at every collision, which filled its
+eight entries (R33).
+
+Outside the window's pattern a port's responses can bunch further, for example
+when all eight homes grant the port's heads in one cycle. A response can then
+wait longer than seven cycles, its slice's storage holds more than seven, the
+link's ready falls and the slice skips issues until the port has served it.
+This is flow control, and no response is lost or misdirected. A port serves
+one of its stored responses in every cycle, oldest first, and at most 96 are
+stored for it (12 in each slice), so every response is presented within 96
+cycles of entering the storage.
+
+Each entry takes its port and tag from the head of the slice's tag FIFO while
+the response stands in the top's ``rsp`` input register, and the tag FIFO is
+popped at the edge at which the response leaves that register, into the
+storage or to its port. The slice answers in request order, so the head of the
+tag FIFO always belongs to the response in the input register.
+
+Arbitration
+~~~~~~~~~~~
+
+Every home and every port serves one queue or slice a cycle: the oldest head
+by arrival at the top first, and round robin among heads of equal age, with
+the mask of the released arbiter.
+
+Age is kept as an arrival stamp. Each home has a 6-bit arrival counter for
+requests and one for releases, which advances at every edge at which at least
+one entry enters one of the home's eight queues, and each entry is written with
+the counter's value. Entries that enter at the same edge have equal stamps.
+Stamps are compared modulo 64, ``a`` being older than ``b`` when ``(b - a) mod 64``
+is 1 to 31. The oldest entry of a home is always the head of its queue and is
+served before every younger one, so the stamps held at a home are a run of at
+most 24 consecutive counts, and the comparison never wraps wrongly. The counter
+advances on arrivals only, so a slice that stalls for any time leaves the
+stamps' span as it is. The stamp is taken as the entry enters its queue, which
+is one edge after the port accepted it unless the queue was full.
+
+Each port has an 8-bit arrival counter for responses, which advances at every
+edge at which at least one response for that port enters the storage. At most
+96 responses are stored for a port, so the comparison modulo 256 (older when
+the difference is 1 to 127) is exact. A response in the top's input register
+is younger than every stored one and of equal age with the others in input
+registers. Within a slice, an age matrix of its 12 entries gives the oldest
+entry for each port, which is the slice's candidate for that port.
+
+To keep the comparison off the grant path, each arbiter holds in an 8-bit
+register the set of oldest heads for the next cycle. It is computed at every
+edge from the stamps of the heads that will stand after the edge: the next
+entry of a queue whose head is granted, a new entry into an empty queue, and
+at a port the responses entering the input registers when no stored response
+for the port remains. The grant is the round robin over that set, enabled by
+the link's registered ready at a home, and always enabled at a port.
+
+At most 23 entries of a home can be older than a head, or of equal age and
+ahead of it in the round robin, so a head is issued within 24 cycles in which
+its home's link is ready. At a port the longest wait is seven cycles in
+the window's pattern and 96 cycles in any traffic.
+
+Port ready
+~~~~~~~~~~
+
+The ready output of each ingress and release port is a register, gated by the
+synchronized core reset as in release 1.1. At every edge:
+
+#. the request in the port register enters its home's queue if that queue held
+   fewer than ``QUEUE_DEPTH`` entries before the edge,
+#. if ready and valid are high, the offered request is taken into the port
+   register, which the next rule keeps free at such an edge,
+#. the ready register takes 1 when the ports are open and, after the edge, the
+   port register is empty or holds a request whose queue holds fewer than
+   ``QUEUE_DEPTH`` entries.
+
+Without contention ready never falls. It falls exactly in the cycles in which
+the port register holds a request for a full queue. Port 2 sending to home 5,
+whose queue at port 2 holds three entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port register
+     - Queue (2, 5) after the edge
+     - Ready in the next cycle
+   * - ``k``
+     - takes request A for home 5
+     - 3, head not granted
+     - 0
+   * - ``k+1``
+     - keeps A, refuses the offered request
+     - 2, head granted
+     - 1
+   * - ``k+2``
+     - A enters the queue, B is taken
+     - 3, or 2 if the head is granted again
+     - 1 if the queue of B's home at port 2 holds fewer than 3
+
+A port is therefore held only while its one request in the port register
+waits for room, never behind a head that waits in a queue. The home's 3 bits
+of the offered request select one of the port's eight full flags on the way to
+the ready register.
+
+Allocation pipeline
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 0
+     - request taken into the ingress port register
+     - top
+   * - 1
+     - request enters its home's queue with its stamp
+     - top
+   * - 2
+     - home arbitration, oldest head first, request in the ``req`` link register
+     - top
+   * - 3
+     - request in the slice's input register
+     - slice
+   * - 4
+     - open-page table read address taken by the SRAM
+     - slice
+   * - 5
+     - entry updated, response in the ``rsp`` link register
+     - slice
+   * - 6
+     - response in the top's ``rsp`` input register, with port and tag from the tag FIFO
+     - top
+   * - 7
+     - port arbitration, oldest response first, response in the port's response register
+     - top
+
+Latency without contention is 7 cycles, one more than release 1.1 for the port
+register ahead of the queues, and the bound stays 9. A release takes the same
+two edges into its home's queue and is in the ``rls`` link register at edge 2.
+Every slice still has one register at each end of its links, so requests of
+one port to different slices without contention cannot meet on the way back.
+
+What stays
+~~~~~~~~~~
+
+The slices are release 1.0's, as signed off, with their links, slack and
+receive buffers. The page pool and its rotation, the close updates and their
+crossbar, the statuses, the registers, BIST and the sweep are release 1.1's.
+The order rules of the interface hold: a port's requests to one home are served
+in port order, because one queue holds them, so back-to-back requests to one
+queue get consecutive cells. Responses of one slice to one port keep request
+order, because each port takes the oldest of that slice's responses for it.
+Responses of one slice to different ports may now be presented in any order
+relative to each other, which releases 1.0 to 1.2 did not allow.
+
+Resets
+~~~~~~
+
+A core reset reaches the queues through the traffic reset, as it reaches the
+port FIFOs in release 1.1. The ready outputs fall one edge before the traffic
+reset, whose first edge empties every port register and queue (counts and
+pointers to zero), the response storage (valid bits and age matrices), the tag
+FIFOs, the arrival counters, the oldest sets and the round-robin masks. Queue
+data is not cleared, because it is never read from an empty queue. Requests
+in the queues and responses in the storage are dropped without an answer, and
+releases in the queues are dropped, as the leases they belong to end with the
+reset. The traffic reset lasts 15 cycles after its request, and every slice is
+reset at its first edge, so no slice is ever reset alone. The ports stay not
+ready until every slice has ended its sweep and has four pages. At the first
+edge at which ready is high again, a request is taken into an empty port
+register and, with every queue empty, is answered 7 cycles later.
+
+An APB reset alone leaves the queues, the storage and traffic running.
+
+A BIST start closes the ports, as in release 1.1, and the run waits until
+every accepted request has been answered. The top counts as drained once every
+ready is low and every ingress port register, request queue, tag FIFO and
+response storage is empty. Accepted releases are dropped, as in release 1.1,
+and the run's closing traffic reset empties every queue as a core reset does.
+The first access after the run is as after a core reset.
+
+No port is ready while the logic behind it is in reset: the ready register is
+cleared by the traffic reset and rises only once the ports are open, and the
+output is gated by the synchronized core reset one edge ahead.
+
+Budgets
+~~~~~~~
+
+The figures below are estimates from the storage table and release 1.1's
+layout. The first synthesis and the trial placement will restate them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - allocation latency
+     - 7 cycles, bound 9
+     - the pipeline above
+   * - flip-flops of the top
+     - about 22,400, from 9,646
+     - 14,864 added, about 2,060 removed
+   * - cells as synthesized
+     - about 80,000 (estimate), against the first estimate of 65,000 and the planned size of 130,000
+     - 39,309 released, plus about 26,000 net for the storage with its read multiplexers and write enables, 5,000 for the home order and grants and 10,000 for the response selection, in which every slice offers a candidate to every port
+   * - area of T's cells
+     - about 14,700 um2 in about 20,000 um2, 74% before the clock tree and repair (estimate)
+     - about 8,400 um2 today, plus 12,800 flip-flops at about 0.30 um2 and 28,000 gates at about 0.09 um2
+   * - selection into the ``req`` and ``rls`` link registers
+     - about 870 ps at SS, against 1,210 ps (estimate)
+     - registered oldest set, round robin, 8-way select of the 3-entry queues' heads
+   * - selection into the port response registers
+     - about 900 ps at SS, against 1,210 ps (estimate)
+     - registered oldest sets, 12-way candidate and 8-way port select. This path decides the 7 cycles
+   * - ingress and release ready
+     - about 150 ps added to the input path (estimate), against the 650 and 585 ps that the ports leave
+     - the offered home selects one of eight full flags into the ready register
+   * - clock power
+     - the queue and response storage clocked only when written
+     - every entry is written through a clock gate behind ``bmu_icg``. At the full rate 16 of the 384 queue entries are written in a cycle, so the tree clocks about 2,000 added flip-flops (pointers, counters, port registers, age matrices) and about 480 clock gates in every cycle
+   * - static IR drop of the top
+     - about 1.4% (estimate), share 1.6%
+     - 1.336% released, with the top's own power from about 20 to about 24 mW of 179 mW. Ungated, the 12,900 storage flip-flops would add about 6 mW at T and take most of the margin
+   * - scan chains of the top
+     - 16 chains, top segments from 595 to 655 flip-flops to about 1,400, chains from 1,859 to 1,919 to about 2,670
+     - the added flip-flops join the 16 chains, which stay balanced, and the lockup latches and shift groups stay as released
+   * - static IR drop of the top in shift
+     - about 0.7% (estimate), share 2.0%
+     - 0.467% released at 29,900 scan flip-flops in the block, now about 42,700, more where the queues crowd T
+   * - rate
+     - 6.4 G cells/s each way, also after random traffic
+     - eight requests and eight releases a cycle, with the depths above
+
+T holds the storage beside the arbiters that it feeds: the request queues and
+the response storage of each port towards that port's pins on T's south edge,
+the release queues towards the release pins at the mouth of the middle
+channel. At about 74% before the clock tree T becomes the densest tile of the
+block, and the trial placement decides whether it holds the queues at depth 3.
+
+Models
+~~~~~~
+
+The queues at the ingress and release ports change no protocol model. A queue
+keeps a port's order to one home, and the slices receive the same messages as
+in release 1.1. The flow control of the response storage, with entries removed
+out of order against the link's slack, and the binding of each response to its
+port and tag are checked in a model of their own (see Protocol models).
