@@ -374,8 +374,10 @@ power grid stay as released, so the change is made at the top alone.
 Protocol models
 ---------------
 
-The page lifecycle is checked in two Murphi models, which ``make model`` runs
-outside CI (about 40 s with the Debian package rumur). Each is cut to the
+The page lifecycle and the top's response side are checked in three Murphi
+models, which ``make model`` runs outside CI on two threads with the Debian
+package rumur. It takes about two minutes with the mutants below, of which the
+messages model takes 40 s and the response store 20 s. Each model is cut to the
 smallest size at which requests collide.
 
 .. list-table::
@@ -390,6 +392,9 @@ smallest size at which requests collide.
    * - bank pipeline (``model/bmu_bank_pipeline.m``)
      - one bank, 2 pages, 2 cells, one copy a cell, queue of 2, cycle by cycle
      - 8,895
+   * - response store (``model/bmu_response_store.m``)
+     - 2 slices, 2 ports, 2 tags a port, tag FIFO of 2, storage of 3, one ready and one data register (slack 2), cycle by cycle
+     - 44,381
 
 The messages model holds the pool, stashes, rings, open-page entries, links,
 page-state words and egress. A message that a state does not expect is an
@@ -401,11 +406,48 @@ follows the rules above and checks that the SRAM holds the architectural word
 whenever R is clean, that no update is lost or applied twice, that no page
 returns twice, and the two throughput figures.
 
+The response store model follows release 2.0's receive side of ``rsp`` for
+every slice. The top grants at most one request a cycle, pushes its port and
+tag into the slice's tag FIFO, and the slice answers in request order after any
+number of cycles. A response passes a data register and is written into the
+storage, where it takes the port and tag from the head of the tag FIFO, which
+is popped. Every port is offered the oldest stored response for it from each
+slice and takes the oldest of these, with ties going round robin from the slice
+after the last winner. The ready register at the top is set while at least
+``SLACK`` entries are free after the cycle's arrivals and departures, and the
+slice sends only on the ready it sees. Ghost state carries with every response
+the request it answers and keeps a list of the outstanding requests of each
+slice in grant order. The model checks that no response arrives without a free
+entry or without an outstanding request, that every response leaves on the
+port and with the tag of its own request, that the responses of one slice to
+one port leave in request order, that every outstanding request is pending,
+on the link or stored exactly once (no loss and no duplicate), and that traffic
+can always drain. A port may refuse an offered response for at most two cycles
+in a row. This is the only fairness assumed, and the drain check is rumur's
+liveness property, which asks that a drained state be reachable from every
+state. Out-of-order departures, two departures from one slice in one cycle and
+a full storage are all reached.
+
+Three mutants of this model must fail in ``make model``. Taking the port and
+tag of a departing response from the slice's oldest stored response, which is
+what the tag FIFO's head of release 1.1 gives, sends a response with another
+request's port and tag after five cycles. Setting ready with one entry less
+than ``SLACK`` free overflows the storage after eight cycles. Offering the
+youngest stored response for a port instead of the oldest sends two responses
+to one port out of request order.
+
 What the models leave out: two live pages of one home at once in the messages
 model (a run with two pages a home passed 82 million states without ending in
 30 minutes, and the bank model covers two pages in one bank), core reset and
-BIST, the sweep, the ready timing and slack of the links, and throughput with
-deeper queues.
+BIST, the sweep, the ready timing and slack of the links other than ``rsp``,
+and throughput with deeper queues. The response store model keeps one ready
+register and one data register, where the design has two ready registers and
+three data stages, so it checks the rule ``SLACK`` equal to ready stages plus
+data stages at a slack of 2 and not the design's 5. It leaves out the ``req``
+link, the slice's internals, the response data, a bypass around the storage,
+grants to two slices in one cycle, more than two requests outstanding on a
+port, and the storage size of 12, which is a throughput figure. The drain
+check does not bound how long a response waits.
 
 Findings and decisions:
 
@@ -420,8 +462,32 @@ Findings and decisions:
   (see the interface document).
 * Ring, pool and stash are modelled as sets with a free pick, which admits
   every order that the FIFOs of the design allow.
+* A response that leaves while an older response of its slice to another port
+  waits must carry the port and tag stored with it. Taken from the tag FIFO's
+  head at departure, as in release 1.1, they belong to the older response
+  (slice 0 answers A for port 0 and then B for port 1, port 0 refuses A in the
+  cycle in which B is written, and in the next cycle both leave, B with A's
+  port and tag). The tag FIFO is therefore popped as a response enters the
+  storage.
+* The storage's ready must count free entries and keep a slack equal to the
+  ready registers plus the data registers between the slice's check and the
+  storage. One entry less overflows the storage when both ports refuse for two
+  cycles while a slice sends on the old ready.
+* An entry freed in a cycle is written again no earlier than the next cycle,
+  and a response is offered to its port from the cycle after it is written.
+  The model checks the slack under these rules, and the RTL must keep them or
+  be checked again.
+* Within one slice, several responses can leave in one cycle to different
+  ports, and a response can pass an older one to another port. Each port still
+  receives a slice's responses in request order, because only the oldest
+  stored response for a port is offered.
+* Tags are only unique among a port's outstanding requests in the model, where
+  a port gives every request the lowest free tag. The binding in the design
+  does not depend on unique tags.
 
-Each finding has a directed sequence in the bench's ``cases`` run.
+Each finding of the messages and bank models has a directed sequence in the
+bench's ``cases`` run. The response store's findings have none yet, because the
+release 2.0 RTL is not written, and each needs one once it is.
 
 Clocks, modes and resets
 ------------------------

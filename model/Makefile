@@ -4,8 +4,9 @@ RUMUR ?= rumur
 CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_TIMEOUT ?= 300
+MODEL_THREADS ?= 2
 
-MODELS := bmu_messages bmu_bank_pipeline
+MODELS := bmu_messages bmu_bank_pipeline bmu_response_store
 
 .PHONY: model model-mutants
 .SECONDARY:
@@ -14,10 +15,10 @@ model: $(addprefix $(MODEL_OUT)/,$(addsuffix .pass,$(MODELS)))
 
 $(MODEL_OUT)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_OUT)
-	$(RUMUR) --quiet --output $@ $<
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_OUT)/mutant_%.c: $(MODEL_OUT)/mutant_%.m
-	$(RUMUR) --quiet --output $@ $<
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
@@ -41,7 +42,23 @@ $(MODEL_OUT)/mutant_bypass_on_return.m: $(MODEL_DIR)/bmu_bank_pipeline.m
 	sed 's/before.page = head.page & !returning then/before.page = head.page then/' $< > $@
 	@! cmp -s $< $@
 
-MUTANTS := mutant_close_overwrites mutant_bypass_on_return
+$(MODEL_OUT)/mutant_tag_at_departure.m: $(MODEL_DIR)/bmu_response_store.m
+	@mkdir -p $(MODEL_OUT)
+	sed 's/sent := x.binding;/sent := store[winner[p].slice].entry[0].binding;/' $< > $@
+	@! cmp -s $< $@
+
+$(MODEL_OUT)/mutant_slack_short.m: $(MODEL_DIR)/bmu_response_store.m
+	@mkdir -p $(MODEL_OUT)
+	sed 's/store\[s\].used >= SLACK;/store[s].used >= SLACK - 1;/' $< > $@
+	@! cmp -s $< $@
+
+$(MODEL_OUT)/mutant_youngest_offered.m: $(MODEL_DIR)/bmu_response_store.m
+	@mkdir -p $(MODEL_OUT)
+	sed '/^function offer/,/^end;/s/for e: index_t do/for e := STORE_DEPTH - 1 to 0 by -1 do/' $< > $@
+	@! cmp -s $< $@
+
+MUTANTS := mutant_close_overwrites mutant_bypass_on_return mutant_tag_at_departure mutant_slack_short \
+  mutant_youngest_offered
 
 model-mutants: $(addprefix $(MODEL_OUT)/,$(addsuffix .bin,$(MUTANTS)))
 	@for m in $(MUTANTS); do \
