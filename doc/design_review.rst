@@ -11,8 +11,14 @@ added the R4 cases. The plan of the 1 GHz grade, its constraints, layout
 settings and bench patch were reviewed in the same way and added the R5 cases,
 beside the G cases, which the grade's limits already carry. The grid and chain
 ECOs that closed the grade's top were reviewed in the same way, from the
-requirements and the change alone, and added the R6 cases. The bench runs named
-below are those of ``bmu_tb``.
+requirements and the change alone, and added the R6 cases. The plan of release
+2.0 was reviewed in the same way and added the V cases, which were fixed
+before the release was specified. The specification's release 2.0 sections
+were then reviewed in the same way, from the requirements and the change
+alone, and added the W cases. Figures marked as those of a cycle model come
+from a model of the request side written from the specification's rules, and
+are estimates until the bench measures them. The bench runs named below are
+those of ``bmu_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -243,4 +249,93 @@ below are those of ``bmu_tb``.
      - The drop maps hung on a phony target and were redone on every call, the floorplan's copy of the grid ECO followed dates only, and a failed analysis could leave an old report to be read.
      - The maps follow the floorplan's stage, the copy follows content, and each case must end with its expected verdict.
      - ``make -f grade/grade.mk grade-drop-map``, R48
-
+   * - V-1
+     - serious
+     - With round-robin arbiters at the ports, the ``contention`` run fails from seed 6. Slice 7's stash runs empty and it skips four issues, so its responses stay four cycles behind the other slices'. The port arbiters serve the slices that are in step first, so the late slice waits at every port, four of its responses stay stored, its 8-entry ``rsp`` buffer with a slack of 5 drops ready and the slice stops.
+     - Every home and every port serves the oldest first, and each slice's response storage is sized for the longest wait plus the slack of 5.
+     - run ``contention`` from the failing starts, with skipped issues printed
+   * - V-2
+     - serious
+     - The goals of 6.4 G cells/s after random traffic need 8,000 of 8,000 transfers in the window. There the offered load equals the capacity, so a backlog never drains, and queues of depth 2 served round robin hold only 11 or 12 requests a home before they refuse.
+     - The goals stay at 6.4. Homes serve the oldest first, the queue depth is derived, and every window prints its refusals and skipped issues.
+     - the after-random figures of every run that prints them
+   * - V-3
+     - moderate
+     - Port and tag taken from the head of the tag FIFO go wrong once responses leave out of order. Slice 3 answers A (port 1, tag 5) and then B (port 2, tag 9), port 2 takes B first, and B goes out with A's port and tag.
+     - The tag FIFO is popped as a response enters the storage, and every entry keeps its own port and tag.
+     - a bench case of two responses of one slice to two ports taken out of order; the response store model and its mutant; the mutants of the changed units
+   * - V-4
+     - moderate
+     - The cell estimate started from 17,000 cells for the top instead of the released top's 39,309 as synthesized.
+     - The estimate starts from 39,309 cells, about 65,000 as synthesized against the locked planned size of 130,000 (restated under W-2).
+     - the first synthesis and the trial placement
+   * - V-5
+     - low
+     - The bench failed the workload unless the latency was exactly 6 cycles, and the ``contention`` run ran from seed 1 only.
+     - The interface and a bench patch state the new latency, and the run list reaches seeds 6 and 8 within twelve runs.
+     - the bench at its run list
+   * - W-1
+     - serious
+     - The interface promised eight transfers a cycle whenever the ports' transfers reach each home at one a cycle on average. Uniform random traffic does so, and a cycle model gives 7.20 to 7.33 a cycle at depth 3, 7.39 to 7.48 at depth 4 and 7.66 to 7.78 at depth 8.
+     - The interface states the exact condition (each port sends to the homes in turn, and every home's backlog plus its ripple fits 8 x 3) and gives the random figure as an estimate, with no guarantee.
+     - run ``contention``, its lowest window and ``alloc_per_cycle_random``, to be added with release 2.0's bench changes
+   * - W-2
+     - serious
+     - T's area took a scan flip-flop at 0.30 um2 and every gate at 0.09 um2, where the kit's SDFHx1 is 0.3645 um2, its clock gate 0.262 um2 and the multiplexer cells AO22 and AO222 0.131 and 0.175 um2. It counted 10,000 cells for the response selection, which needs about 20,000: 64 slice and port pairs with oldest-for-port masks of 12 x 11 terms and 12-to-1 selects of 34 bits, 16-to-1 port selects and 8 x 28 modular 8-bit compares. T then stands at about 78% with the kit's cells and about 84% with the selection counted, not 74%.
+     - The specification counts T's cells with the kit's cells and the selection from its structure: about 17,400 um2, 87% before the clock tree and repair, and about 87,000 cells as synthesized. Depth 2 saves 3,328 scan flip-flops (about 1,210 um2, about 1,400 um2 with its head reads and clock gates) and is the fallback. The trial placement decides.
+     - the first synthesis and the trial placement
+   * - W-3
+     - moderate
+     - The specification trimmed a backlog by one for each refused transfer and had a fifth skipped issue cost one transfer. A refused port slips by one edge and lowers the next home in its sequence, so with the ports in step each entry above a full home costs about eight refusals, and the ``req`` buffer's margin of four skips is not renewed at full load. In a cycle model a home whose 24 entries are full with the ports in step, and whose slice holds one request stored since a stall, loses 32 transfers to four skips, 7,968 of 8,000 (6.37 G cells/s).
+     - The specification states the cost of about eight refusals an entry and that the margin counts from the last drain. The bench prints each slice's stored requests at the window's start, and a directed case puts a home at the brink and forces ``k`` skips.
+     - run ``contention``: the stored requests at each window's start and the directed case of a home at the brink with ``k`` skipped issues, both to be added
+   * - W-4
+     - moderate
+     - The depth was derived from a free random walk, a mean backlog of 14.9 after 400 random cycles, but the port registers throttle random traffic. In a cycle model at depth 3 the mean backlog after 400 random cycles is 5.8, 1% of homes stand above 17 and the largest is 22. Trimming ends by cycle 24, and the window takes 8,000 of 8,000 from all 100 starts at depths 1, 2 and 3. With six skips forced on the fullest home, 13 of 100 windows fail at depth 2 and 2 of 100 at depth 3.
+     - The derivation keeps a short account of the throttled walk and the bound, and takes the depth from the margin against skipped issues and the ripple. ``QUEUE_DEPTH`` stays 3 for the first synthesis and the trial placement, and the directed skip case and T's density at the trial decide it. Depth 2 is the fallback.
+     - the directed case of W-3 at depths 2 and 3 and the after-random figures of run ``contention``, to be added; the trial placement
+   * - W-5
+     - moderate
+     - The interface said that a response waiting for a busy port holds none for another port. The ports share each slice's 12 entries: in a cycle model 12 older responses for one port fill slice 3's storage and drop its ready, and another port's request to slice 3 waits 16 cycles instead of 7.
+     - Both documents say that no response waits behind another port's in a FIFO but that the storage is shared, and bound the stop at 96 cycles, the longest that a stored response waits.
+     - a directed case that fills one slice's storage with one port's responses and then sends another port's request to that slice, to be added
+   * - W-6
+     - moderate
+     - The one-deep port register is a point of head-of-line blocking: a request for a full queue blocks the port's next request for another home, against the statement that a port is never held behind a waiting head.
+     - Both documents say so, with the bound of 24 cycles in which the full queue's home takes requests.
+     - a directed case of a port register held for a full queue with the port's next request for another home, to be added
+   * - W-7
+     - moderate
+     - The BIST drain waited for the request side alone, so up to 32 releases a home, three in each queue and one in each port register, could still go to a slice during the March run.
+     - The release side reports its own idle once its ready is low and its port registers and queues are empty, and the sequencer waits for both sides. Accepted releases are applied before the run, and its closing reset still ends every lease. The interface keeps the dropped releases for releases 1.0 to 1.2.
+     - run ``bist`` with full release queues at the start, checking that no release reaches a slice during its run, to be added
+   * - W-8
+     - moderate
+     - The top's drop was estimated at about 1.4% by scaling the released 1.336% with the whole block's power. Scaled with the top's own power, from 20 to about 24 mW, it is about 1.60%, equal to the share.
+     - The specification states 1.60% as an estimate, names it the budget's main risk, and has the grid analysed on the trial placement before the depth is accepted.
+     - the top's drop analysis on the trial placement
+   * - W-9
+     - moderate
+     - Group 0's scan clock shifts the top's flip-flops with those of slices 0 and 1, so its load at one edge rises from 14,702 to about 27,500 flip-flops (+87%), while groups 1 to 3 stay at 5,056. The specification did not say so.
+     - The figure is stated and judged against the shift limit by the drop check in shift mode. The specification says that it gives no figure for the tester's peak current at one edge.
+     - the top's drop check in shift mode on the trial placement
+   * - W-10
+     - moderate
+     - The section Protocol models lacked the response store model to which release 2.0's models referred.
+     - The section gives the model with its size, checks, mutants and omissions, and release 2.0's section names what it leaves to the bench: the bypass to a port, the slack of 5, the 12 entries and the throughput.
+     - ``make model`` (the response store model and its three mutants)
+   * - W-11
+     - low
+     - Back-to-back requests to one queue from one port get consecutive cells only when no other port sends to that queue. Requests that enter a home's queues at one edge have equal stamps, and the round robin can put another port's request between them.
+     - Both documents add the condition.
+     - a directed case in which port 0 sends two requests to one queue on consecutive edges and port 1 one more with the second, to be added
+   * - W-12
+     - low
+     - The interface's section Requests that meet on one resource still gave round robin for several ports to one home and several slices to one port, and had no rows for a port register that waits while the port's next requests are refused, for one slice's storage shared by ports, or for stored and just-arrived responses.
+     - The section says that it gives releases 1.0 to 1.2, and release 2.0's section has its own table of the changed and added rows.
+     - the directed cases of W-5, W-6 and W-11, to be added
+   * - W-13
+     - low
+     - The specification did not say plainly to which tag FIFO entry a response in the top's input register is bound, and one passage popped the FIFO as a response enters the storage, which leaves out a response that goes straight to its port.
+     - A response is bound to the head at the edge at which it leaves the input register, which is the oldest unanswered request because the slice answers in order, and that edge pops it, whether the response enters the storage or goes to its port.
+     - the response store model and its mutant of binding from the head; a bench case in which a response goes straight to its port while an older response of its slice to another port stays stored, to be added

@@ -586,6 +586,9 @@ its result is then lost.
 Requests that meet on one resource
 ----------------------------------
 
+The table gives releases 1.0 to 1.2. Release 2.0 changes some rows and adds
+others (section Release 2.0).
+
 .. list-table::
    :header-rows: 1
 
@@ -627,10 +630,10 @@ Release 2.0
 
 Release 2.0, the queued crossbar, has the outline, pins, port names and
 widths, port budgets, statuses and registers of release 1.1, and its function.
-Every port holds its accepted requests or releases in one queue for each home
-slice, so a transfer that waits for a busy home holds none for another home,
-and a response that waits for a busy port holds none for another port. This
-section gives what differs. Everything else in this document holds for it.
+Every port holds its accepted requests or releases in a one-deep port register
+and then in one queue for each home slice, and each slice's responses are
+stored at the top and leave by port. This section gives what differs.
+Everything else in this document holds for it.
 
 .. list-table::
    :header-rows: 1
@@ -644,15 +647,9 @@ section gives what differs. Everything else in this document holds for it.
    * - buffering of each ingress and release port
      - one two-entry FIFO
      - one port register and one queue of 3 entries for each home slice
-   * - requests of several ports to one home slice
-     - round robin
-     - oldest first by the edge at which each entered its queue, round robin among equals
-   * - responses of several slices to one port
-     - round robin
-     - oldest first by the edge at which each reached the top, round robin among equals
-   * - responses of one slice to different ports
-     - in the order in which the slice took the requests
-     - in any order relative to each other
+   * - responses held at the top for each slice
+     - one 8-entry FIFO
+     - 12 entries shared by all ports, each leaving to its own port
 
 Order and latency
 ~~~~~~~~~~~~~~~~~
@@ -661,11 +658,19 @@ Order and latency
   accepted its request: ``alloc_rsp_valid`` is high in the cycle after the
   seventh rising edge. The specification's bound stays 9 cycles.
 * Requests of one port to queues of one home slice are served in port order,
-  so back-to-back requests to one queue from one port get consecutive cells.
-  Their responses are presented at that port in the same order.
+  and their responses are presented at that port in the same order.
+  Back-to-back requests to one queue from one port get consecutive cells when
+  no other port sends to that queue. Otherwise another port's request can be
+  served between them.
 * Responses of one home slice to different ports may be presented in any
   order relative to each other. Every other rule of section Order and latency
   holds.
+* A response that waits for one port holds back no response to another port in
+  a FIFO. A slice's 12 entries are shared by all ports, however, so one port's
+  backlog can fill them, and that slice then takes no request from any port
+  until that port has taken enough of them. Every response held at the top is
+  presented within 96 cycles of reaching it, so such a stop lasts at most 96
+  cycles.
 
 Ready
 ~~~~~
@@ -682,16 +687,40 @@ queue and 1 in the register) before it refuses, and a refusal lasts at least
 one cycle. ``rel_ready`` follows the same rule for releases, by the home slice
 of the page.
 
+The port register is one deep. While it holds a request whose queue is full,
+the port refuses every request, whichever home slice it names, until that
+queue's oldest request has been issued. That takes at most 24 cycles in which
+the home slice takes requests. A request waiting in a queue holds back no
+request in another queue.
+
 Sustained rate
 ~~~~~~~~~~~~~~
 
-Each slice takes one request and one release a cycle, and the block takes
-eight requests and eight releases a cycle, 6.4 G cells/s each way at 800 MHz,
-whenever the ports' transfers reach each home slice at one a cycle on
-average, with releases spread over the banks as in section Release. The peak
-no longer depends on a drain. A backlog that earlier traffic left at a home is
-held in that home's queues, and it costs at most the refusals that bring it,
-with the variation of the home's arrivals from cycle to cycle, within them.
+Each slice takes one request and one release a cycle, so the block takes at
+most eight requests and eight releases a cycle, 6.4 G cells/s each way at
+800 MHz. It takes exactly that in every cycle while every port offers a
+request and a release in every cycle and both of these hold:
+
+* Each port sends to the home slices in turn, port ``p`` to home slice
+  ``(p + e) mod 8`` with its ``e``-th transfer (the hot-queue workload's
+  pattern), with releases spread over the banks as in section Release.
+* Every home slice's backlog, the transfers held for it at the top, plus its
+  ripple is at most 24 (8 x 3). The ripple is 0 while the ports' transfers
+  name eight different home slices in every cycle. A refused port's sequence
+  slips by one cycle, and once the ports are out of step a home slice receives
+  from 0 to 8 transfers in a cycle and exactly eight in any eight cycles, a
+  ripple of up to 7. A backlog of at most 17 therefore always fits.
+
+A larger backlog is worked off by refusals, about eight for each transfer
+above the limit. Each slice can skip four issues, for example when its stash
+runs empty, before the backlog at its home grows. Those four are counted from
+the last time the ports drained, because at the full rate a slice never
+catches up on a skipped issue, and every further skip adds to the backlog.
+
+Under other traffic the rate is lower and is not guaranteed. Under uniform
+random traffic at the full rate, with every port offering a request and a
+release to a random home slice in every cycle, the estimate is 7.20 to 7.33
+requests a cycle (5.76 to 5.86 G cells/s), which the bench will measure.
 
 The bench measures this in the ``contention`` run. From each of several random
 starts, seeds 1, 6 and 8 among them, it sends 400 cycles of full-rate random
@@ -699,9 +728,10 @@ traffic to every home and then 400 cycles of the hot-queue workload with no
 drain, and counts a window of 1,000 cycles in which every port offers a request
 and a release in every cycle. For each window it prints the requests and
 releases accepted, the transfers refused at the ports (edges at which a port's
-valid was high and its ready low), and for each slice the issues that it
-skipped (cycles in which it held a request in its ``req`` receive buffer and
-issued none). It then prints the lowest window of the run:
+valid was high and its ready low), for each slice the issues that it skipped
+(cycles in which it held a request in its ``req`` receive buffer and issued
+none), and for each slice the requests stored in its ``req`` receive buffer at
+the window's start. It then prints the lowest window of the run:
 
 .. list-table::
    :header-rows: 1
@@ -715,6 +745,9 @@ issued none). It then prints the lowest window of the run:
    * - ``release_gcps_after_random``
      - releases accepted in the lowest window, the same way
      - 6.4, that is 8,000 of 8,000
+   * - ``alloc_per_cycle_random``
+     - requests accepted a cycle over the 400 cycles of random traffic, lowest of the run
+     - none, a figure
    * - ``alloc_gcps``, ``release_gcps``
      - the workload run's steady window, as in release 1.1
      - 6.4
@@ -722,8 +755,36 @@ issued none). It then prints the lowest window of the run:
      - the largest latency without contention
      - 7
 
-At the full rate a request is answered within about 40 cycles of its
-acceptance, so the 64 tags of a port never limit the rate.
+In the window a request is answered within about 40 cycles of its acceptance,
+so the 64 tags of a port never limit the rate there.
+
+Requests that meet on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These rows replace or add to those of section Requests that meet on one
+resource. The other rows hold as they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome in release 2.0
+   * - back-to-back requests to one queue from one port
+     - in port order; consecutive cells when no other port sends to that queue, otherwise another port's cells can come between them
+   * - requests of several ports to one home slice
+     - issued one a cycle, oldest first by the edge at which each entered its queue, round robin among equals
+   * - a request in the port register for a full queue, and the port's next request to another home slice
+     - the next request is refused until the full queue's oldest request is issued, at most 24 cycles in which that slice takes requests
+   * - responses from several slices to one port
+     - presented one a cycle, oldest first by the edge at which each reached the top, round robin among equals
+   * - responses of one slice to different ports
+     - presented in any order relative to each other; each port receives them in request order
+   * - responses of one slice for several ports held at the top
+     - share the slice's 12 entries; one port's backlog can stop the slice for every port, for at most 96 cycles
+   * - a response held at the top and one just arriving from another slice, both for one port
+     - the held one is presented first; responses arriving in one cycle are of equal age
+   * - BIST start during traffic
+     - ports close, outstanding requests are answered and accepted releases applied, then the run; all leases end
 
 Resets
 ~~~~~~
@@ -743,5 +804,8 @@ the same edges. In addition:
 * An APB reset alone leaves every queue and the traffic running.
 * A BIST start closes the ports as in section Memory BIST. Every request
   accepted before, including those in the queues, is answered before the run
-  starts, and accepted releases are dropped. After the run the ports reopen
-  with every queue empty, and the first access is as after a core reset.
+  starts. Unlike releases 1.0 to 1.2, release 2.0 applies every release
+  accepted before the ports close, and none reaches a slice once the run has
+  begun. The run's closing reset still ends every lease, so egress must drop
+  the cells it holds. After the run the ports reopen with every queue empty,
+  and the first access is as after a core reset.

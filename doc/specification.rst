@@ -468,7 +468,8 @@ Findings and decisions:
   (slice 0 answers A for port 0 and then B for port 1, port 0 refuses A in the
   cycle in which B is written, and in the next cycle both leave, B with A's
   port and tag). The tag FIFO is therefore popped as a response enters the
-  storage.
+  storage, which in the design is the edge at which it leaves the top's input
+  register, into the storage or straight to its port (see Response storage).
 * The storage's ready must count free entries and keep a slack equal to the
   ready registers plus the data registers between the slice's check and the
   storage. One entry less overflows the storage when both ports refuse for two
@@ -989,17 +990,17 @@ Budgets of the grade
 Release 2.0, the queued crossbar
 --------------------------------
 
-Release 2.0 removes head-of-line blocking from the top. In releases 1.0 to 1.2
-each ingress and release port holds its requests in one two-entry FIFO, and
-each slice's ``rsp`` receive buffer is one FIFO, so a request that waits for a
-busy home holds back the port's requests to every other home, and a response
-that waits for a busy port holds back the slice's responses to every other
-port. Under a full load that is out of step the block can then settle at 6.4 or
-3.6 transfers a cycle (R33). Release 2.0 gives every port one queue for each
-home and lets each slice's responses leave by port. It keeps release 1.1's
-function, release 1.0's slices as signed off, the 800 MHz clock, the outline,
-pins, bumps, supply layers, modes, IR shares and port budgets, so that a chip
-can take it in place of release 1.1.
+Release 2.0 removes the head-of-line blocking of the top's port FIFOs and
+``rsp`` FIFOs. In releases 1.0 to 1.2 each ingress and release port holds its
+requests in one two-entry FIFO, and each slice's ``rsp`` receive buffer is one
+FIFO, so a request that waits for a busy home holds back the port's requests to
+every other home, and a response that waits for a busy port holds back the
+slice's responses to every other port. Under a full load that is out of step
+the block can then settle at 6.4 or 3.6 transfers a cycle (R33). Release 2.0
+gives every port one queue for each home and lets each slice's responses leave
+by port. It keeps release 1.1's function, release 1.0's slices as signed off,
+the 800 MHz clock, the outline, pins, bumps, supply layers, modes, IR shares
+and port budgets, so that a chip can take it in place of release 1.1.
 
 Its configuration is ``bmu_voq``. The top module stays ``bmu``, and its clocks,
 modes, port prefixes and instance names are those of release 1.1. The changed
@@ -1092,10 +1093,10 @@ The storage adds 14,864 flip-flops and removes about 2,060 (the port FIFOs and
 the ``rsp`` FIFOs with their pointers). Each unit of queue depth costs 2,304
 flip-flops of data (64 entries of 21 bits and 64 of 15) and 768 of stamps. The
 tag FIFO of each slice keeps its 16 entries. It is now popped as a response
-enters the storage, and covers only the requests between the home arbiter and
-the top's ``rsp`` input register (link register, the slice's 8-entry receive
-buffer, its pipeline and the link back, 13 at most), so it never limits the
-rate.
+leaves the top's ``rsp`` input register (see Response storage), and covers only
+the requests between the home arbiter and that register (link register, the
+slice's 8-entry receive buffer, its pipeline and the link back, 13 at most), so
+it never limits the rate.
 
 The ``cls_out`` receive side stays a FIFO. A slice sends one close update for
 about 16 requests, so the eight homes' ``cls_in`` links see about one update in
@@ -1107,37 +1108,35 @@ stops a slice.
 Queue depth
 ~~~~~~~~~~~
 
-The depth is set by the rate after random traffic. The bench sends full-rate
+The rate goals are checked after random traffic. The bench sends full-rate
 random traffic for 400 cycles, then the hot-queue workload for 400 cycles with
 no drain (port ``p`` sends to home ``(p + e) mod 8`` at edge ``e``), and then
 counts a window of 1,000 cycles, which must take all 8,000 requests and 8,000
-releases. In the window the offered load equals the capacity, so the backlog
-that the earlier traffic left at a home never drains. It can only be trimmed,
-by one for each refused transfer, because the refused port then offers nothing
-in that cycle.
+releases. In the window the offered load equals the capacity, so a backlog
+that the earlier traffic left at a home never drains.
 
-The backlog is bounded here rather than measured, because release 1.1 cannot
-show it. Its port FIFOs hold a port back long before a home's backlog builds
-up. Under random traffic a home receives in each cycle a binomial
-number of requests (eight tries at one in eight), mean 1 and variance 7/8, and
-issues one. Its backlog is a random walk with no drift, held at zero from
-below. After ``n`` cycles it is spread as a half-normal of
-``sigma = sqrt(0.875 n)``, 18.7 at 400 cycles, with a mean of
-``sigma * sqrt(2/pi)``, 14.9. About one home in three then stands above 17, and
-in half of the random starts the fullest of the eight stands above 32. The
-storage caps these figures, since a port whose queue is full is refused.
+Random traffic leaves only small backlogs, because the port registers throttle
+it. A home receives a binomial number of requests in a cycle (eight tries at
+one in eight) and issues one. A port whose queue for a busy home is full keeps
+its request in its register and is refused, so it offers nothing to any home
+until that queue has room. The more backlog builds up, the more ports are held
+and the further the offered load falls below the eight a cycle that the homes
+issue, so a home's backlog does not spread like a free random walk. A cycle
+model of the request side written from the specification's rules gives, at
+depth 3 after 400 random cycles, a mean backlog of 5.8 a home, 1% of homes
+above 17 and at most 22 over 100 starts. These are estimates until the bench
+measures them.
 
-In the hot-queue workload the ports, while they are in step, send together one
-request to each home in each cycle. A port that was refused holds its request for the same home,
-so its sequence slips by one edge. With ports out of step, a home receives
-from 0 to 8 requests in a cycle and exactly eight in any eight cycles, so its
-backlog ripples by up to seven above its level. Every cycle in which the
-ripple finds a full queue trims that home by one and moves the ripple of the
-others. The trimming ends when every home's backlog plus its ripple fits its
-storage. A home over its storage is trimmed at least once in eight cycles.
-After the random traffic it holds at most its 24 queue entries and the eight
-port registers, 15 above the 17 that fit with the ripple, so the trimming ends
-within about 120 of the 400 cycles (an estimate).
+In the hot-queue workload a port that was refused holds its request, so its
+sequence slips by one edge. With ports out of step, a home receives from 0 to
+8 requests in a cycle and exactly eight in any eight cycles, so its backlog
+ripples by up to seven above its level. A refusal takes one transfer off the
+total, but the transfer that the slipped port lacks is missing at each home in
+turn as its sequence passes, which lowers every home by about an eighth rather
+than the full home by one. Each entry above a home's room therefore costs about
+eight refusals. The trimming ends when every home's backlog plus its ripple
+fits its storage. In the cycle model it had ended by cycle 24 of the workload,
+and the window took 8,000 of 8,000 from all 100 starts at depths 1, 2 and 3.
 
 With the oldest head served first, a home's eight queues drain in the order of
 arrival, like one FIFO. A port reaches each home once in eight cycles, so at a
@@ -1147,40 +1146,60 @@ limit of one queue and that of the eight queues together meet at
 
     backlog + 7 <= 8 x QUEUE_DEPTH.
 
-The slice's ``req`` receive buffer is counted apart. It keeps its ready high
-up to 4 stored requests (8 entries, slack 4), and while the slice issues every
-cycle it holds none. A slice can therefore skip four issues in the window, for
-example when its stash runs empty, before the top's queues see it. Each later
-skip adds one to the home's backlog.
+Skipped issues are what the depth has to cover. The slice's ``req`` receive
+buffer keeps its ready high up to 4 stored requests (8 entries, slack 4), and
+while the slice issues every cycle it holds none. A skipped issue leaves one
+request stored. At the full load the slice receives a request in every cycle in
+which it issues one, so a stored request stays stored: the margin of four
+skips is spent over the whole time since the ports last drained, and is not
+renewed for each window. Once it is spent, every issue that the home loses
+while the link's ready is low adds one to its backlog, and at a home at the
+brink each such entry costs about eight refusals. In the cycle model a home
+whose 24 queue entries are full with the ports in step, and whose slice still
+holds one request stored since an earlier stall, loses 32 transfers in the
+window to four skips, 7,968 of 8,000 (6.37 G cells/s). With six skips forced on
+the fullest home at the window's start, 13 of 100 random starts fail the window
+at depth 2 and 2 of 100 at depth 3.
+
+The depth therefore buys margin against skipped issues and the ripple, not
+room for the random backlog.
 
 .. list-table::
    :header-rows: 1
 
    * - ``QUEUE_DEPTH``
      - Room for backlog (``8 x QUEUE_DEPTH`` less the ripple of 7)
-     - Homes trimmed after 400 random cycles (estimate)
+     - Windows failed with six skips at the fullest home (cycle model)
      - Queue flip-flops with stamps
+     - T's cells before the clock tree (estimate, see Budgets)
    * - 2
      - 9
-     - about 6 in 10, the average home (15) among them
+     - 13 of 100
      - 5,888 (5-bit stamps)
+     - about 80%
    * - 3
      - 17
-     - about 1 in 3
+     - 2 of 100
      - 9,216
+     - about 87%
    * - 4
      - 25
-     - about 1 in 5
+     - not modelled
      - 12,288
+     - about 95%
 
-``QUEUE_DEPTH`` is 3 for the request queues and for the release queues. The
-average home fits with two entries to spare, the homes that random traffic
-left fuller are trimmed in the hot-queue workload, and each slice keeps four
-skipped issues of margin in its receive buffer. A depth of 4 would halve the
-trimmed homes for 3,072 more flip-flops in T, which is already the densest
-tile (see Budgets). A home that is trimmed stands at the brink in the window,
-so a fifth skipped issue of that slice costs one transfer. The bench prints
-refusals and skipped issues for each window to show it.
+``QUEUE_DEPTH`` is a parameter, 3 for the request queues and the release queues
+in the first synthesis and the trial placement. Two measurements decide it. The
+bench's directed case of a home at the brink with ``k`` skipped issues gives
+the margin that each depth buys. With the ports in step in the hot-queue
+workload, the case holds one slice from issuing until its home's queues hold
+``8 x QUEUE_DEPTH`` requests, before any port is refused, then forces ``k``
+skipped issues of that slice in the window, for ``k`` from 0 to 8, and prints
+for each ``k`` the home's backlog and the requests stored in the slice's
+receive buffer at the window's start, the refusals and the transfers taken. The
+trial placement gives T's density. Depth 2 is the fallback if T does not place
+at depth 3. It saves 3,328 scan flip-flops (about 1,210 um2), with the narrower
+head reads and 128 fewer clock gates about 1,400 um2 in all.
 
 The release side follows the same bound. Random releases spread over the
 homes in the same way, the workload's releases go to home ``(p + e) mod 8`` as
@@ -1216,11 +1235,23 @@ one of its stored responses in every cycle, oldest first, and at most 96 are
 stored for it (12 in each slice), so every response is presented within 96
 cycles of entering the storage.
 
-Each entry takes its port and tag from the head of the slice's tag FIFO while
-the response stands in the top's ``rsp`` input register, and the tag FIFO is
-popped at the edge at which the response leaves that register, into the
-storage or to its port. The slice answers in request order, so the head of the
-tag FIFO always belongs to the response in the input register.
+A response that waits for one port holds back no response to another port in
+a FIFO, but a slice's 12 entries are shared by all ports. One port's backlog
+can fill them, and the slice's ready then falls for every port. In the cycle
+model, 12 older responses for one port fill slice 3's storage, and another
+port's request to slice 3 is answered after 16 cycles instead of 7. The stop
+is bounded, because the entries that hold it are presented within 96 cycles
+of entering the storage, so the slice's ready stays low for at most 96 cycles
+at a time.
+
+A response is bound to the entry at the head of its slice's tag FIFO at the
+edge at which it leaves the top's ``rsp`` input register, into the storage or
+straight to its port, and that edge pops the entry. The slice answers in
+request order, so the head is then the oldest unanswered request of the slice,
+which is the request that the response answers. Nothing else pops the FIFO
+while the response stands in the input register, so the port arbiters see the
+same head for it in that cycle. A stored entry keeps the port and tag that it
+took, and never reads the tag FIFO again.
 
 Arbitration
 ~~~~~~~~~~~
@@ -1300,10 +1331,12 @@ whose queue at port 2 holds three entries:
      - 3, or 2 if the head is granted again
      - 1 if the queue of B's home at port 2 holds fewer than 3
 
-A port is therefore held only while its one request in the port register
-waits for room, never behind a head that waits in a queue. The home's 3 bits
-of the offered request select one of the port's eight full flags on the way to
-the ready register.
+The port register is one deep, so it is the one point at which a port still
+blocks at its head. While it holds a request for a full queue, the port's next
+request is refused whatever its home, until the full queue's head is issued,
+within 24 cycles in which that home's link is ready. A head that waits in a
+queue holds back no other queue. The home's 3 bits of the offered request
+select one of the port's eight full flags on the way to the ready register.
 
 Allocation pipeline
 ~~~~~~~~~~~~~~~~~~~
@@ -1333,7 +1366,7 @@ Allocation pipeline
      - entry updated, response in the ``rsp`` link register
      - slice
    * - 6
-     - response in the top's ``rsp`` input register, with port and tag from the tag FIFO
+     - response in the top's ``rsp`` input register, bound to the port and tag at the head of the tag FIFO
      - top
    * - 7
      - port arbitration, oldest response first, response in the port's response register
@@ -1352,9 +1385,12 @@ The slices are release 1.0's, as signed off, with their links, slack and
 receive buffers. The page pool and its rotation, the close updates and their
 crossbar, the statuses, the registers, BIST and the sweep are release 1.1's.
 The order rules of the interface hold: a port's requests to one home are served
-in port order, because one queue holds them, so back-to-back requests to one
-queue get consecutive cells. Responses of one slice to one port keep request
-order, because each port takes the oldest of that slice's responses for it.
+in port order, because one queue holds them. Back-to-back requests to one queue
+from one port get consecutive cells when no other port sends to that queue.
+Otherwise another port's request can be served between them, because requests
+that enter a home's queues at one edge have equal stamps and are ordered by
+round robin. Responses of one slice to one port keep request order, because
+each port takes the oldest of that slice's responses for it.
 Responses of one slice to different ports may now be presented in any order
 relative to each other, which releases 1.0 to 1.2 did not allow.
 
@@ -1377,12 +1413,20 @@ register and, with every queue empty, is answered 7 cycles later.
 
 An APB reset alone leaves the queues, the storage and traffic running.
 
-A BIST start closes the ports, as in release 1.1, and the run waits until
-every accepted request has been answered. The top counts as drained once every
-ready is low and every ingress port register, request queue, tag FIFO and
-response storage is empty. Accepted releases are dropped, as in release 1.1,
-and the run's closing traffic reset empties every queue as a core reset does.
-The first access after the run is as after a core reset.
+A BIST start closes the ports, as in release 1.1. The run waits until every
+accepted request has been answered and every accepted release has left the top.
+The allocation side reports idle once every ``alloc_req_ready`` is low and
+every ingress port register, request queue, tag FIFO and response storage is
+empty. The release side reports its own idle once every ``rel_ready`` is low
+and every release port register and release queue is empty. The BIST sequencer
+starts the slices' runs only when both sides report idle, so no release leaves
+the top once a run has begun, and the releases accepted before the ports closed
+are applied before the run. Waiting for the allocation side alone, as release
+1.1 does, would let up to 32 releases a home (three in each queue and one in
+each port register) reach a slice during the March run. The run's closing
+traffic reset empties every queue as a core reset does. It ends every lease as
+well, so egress still drops the cells it holds, and the first access after the
+run is as after a core reset.
 
 No port is ready while the logic behind it is in reset: the ready register is
 cleared by the traffic reset and rises only once the ports are open, and the
@@ -1407,17 +1451,17 @@ layout. The first synthesis and the trial placement will restate them.
      - about 22,400, from 9,646
      - 14,864 added, about 2,060 removed
    * - cells as synthesized
-     - about 80,000 (estimate), against the first estimate of 65,000 and the planned size of 130,000
-     - 39,309 released, plus about 26,000 net for the storage with its read multiplexers and write enables, 5,000 for the home order and grants and 10,000 for the response selection, in which every slice offers a candidate to every port
+     - about 87,000 (estimate), against the first estimate of 65,000 and the planned size of 130,000
+     - 39,309 released, less about 1,300 gates of the removed FIFOs, plus the cells counted for T below
    * - area of T's cells
-     - about 14,700 um2 in about 20,000 um2, 74% before the clock tree and repair (estimate)
-     - about 8,400 um2 today, plus 12,800 flip-flops at about 0.30 um2 and 28,000 gates at about 0.09 um2
+     - about 17,400 um2 in about 20,000 um2, 87% before the clock tree and repair (estimate)
+     - the count below, with the kit's cells
    * - selection into the ``req`` and ``rls`` link registers
      - about 870 ps at SS, against 1,210 ps (estimate)
      - registered oldest set, round robin, 8-way select of the 3-entry queues' heads
    * - selection into the port response registers
      - about 900 ps at SS, against 1,210 ps (estimate)
-     - registered oldest sets, 12-way candidate and 8-way port select. This path decides the 7 cycles
+     - registered oldest sets, 12-way candidate and 16-way port select (eight candidates, eight input registers). This path decides the 7 cycles
    * - ingress and release ready
      - about 150 ps added to the input path (estimate), against the 650 and 585 ps that the ports leave
      - the offered home selects one of eight full flags into the ready register
@@ -1425,23 +1469,101 @@ layout. The first synthesis and the trial placement will restate them.
      - the queue and response storage clocked only when written
      - every entry is written through a clock gate behind ``bmu_icg``. At the full rate 16 of the 384 queue entries are written in a cycle, so the tree clocks about 2,000 added flip-flops (pointers, counters, port registers, age matrices) and about 480 clock gates in every cycle
    * - static IR drop of the top
-     - about 1.4% (estimate), share 1.6%
-     - 1.336% released, with the top's own power from about 20 to about 24 mW of 179 mW. Ungated, the 12,900 storage flip-flops would add about 6 mW at T and take most of the margin
+     - about 1.60% (estimate), share 1.6%
+     - 1.336% released, scaled by the top's own power from about 20 to about 24 mW. Ungated, the 12,900 storage flip-flops would add about 6 mW at T
    * - scan chains of the top
      - 16 chains, top segments from 595 to 655 flip-flops to about 1,400, chains from 1,859 to 1,919 to about 2,670
      - the added flip-flops join the 16 chains, which stay balanced, and the lockup latches and shift groups stay as released
    * - static IR drop of the top in shift
      - about 0.7% (estimate), share 2.0%
      - 0.467% released at 29,900 scan flip-flops in the block, now about 42,700, more where the queues crowd T
+   * - flip-flops at one shift edge
+     - group 0 about 27,500, from 14,702; groups 1 to 3 5,056 each, as released
+     - group 0's scan clock shifts the top's flip-flops with those of slices 0 and 1
    * - rate
-     - 6.4 G cells/s each way, also after random traffic
-     - eight requests and eight releases a cycle, with the depths above
+     - 6.4 G cells/s each way in the window after random traffic; about 7.2 to 7.3 requests a cycle under uniform random traffic (estimate)
+     - eight requests and eight releases a cycle while each port sends to the homes in turn, as in the window, and every home's backlog plus its ripple fits its queues (see Queue depth); the random figure is the cycle model's at depth 3
+
+The top's drop equals its share, which makes it the main risk among these
+budgets. The top's grid is therefore analysed on the trial placement, with the
+storage's activity, before the depth is accepted, and a drop above 1.6% there
+counts against depth 3 as T's density does.
+
+Group 0's load at one shift edge almost doubles. It is judged against the
+shift limit of 2.0% by the drop check in shift mode. That check is static, so
+it sees the shift power averaged over the period. The specification gives no
+figure for the tester's peak current at one edge, so the load above is stated
+for the test program and is checked against no limit.
+
+T's cells are counted with the kit's cells: the scan flip-flop SDFHx1 at
+0.3645 um2, the clock gate ICGx1 at 0.262 um2, the multiplexer cells AO222x2 at
+0.175 um2 and AO22x1 at 0.131 um2, and other gates at about 0.09 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+   * - release 1.1's T, less the logic of the removed FIFOs
+     -
+     - about 8,250
+   * - flip-flops added, net
+     - 12,800
+     - 4,670
+   * - clock gates of the entries
+     - 480
+     - 130
+   * - queue head reads, one AO222 a bit (64 queues of 27 bits and 64 of 21)
+     - 3,072
+     - 540
+   * - queue counts and pointers, full flags, port register loads, storage writes and age matrices
+     - about 6,000
+     - 540
+   * - home order and grants
+     - about 5,000
+     - 450
+   * - response selection, counted below
+     - about 21,900
+     - 2,800
+   * - total
+     - about 49,000 added
+     - about 17,400
+
+The response selection is counted from its structure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Structure
+     - Cells
+     - Area (um2)
+   * - oldest entry for each port
+     - 64 slice and port pairs, each 12 entries of 11 terms from the age matrix, about 9 cells an entry
+     - about 6,900
+     - 600
+   * - candidate selects
+     - 64 pairs of 12-to-1 selects of 34 bits (page, cell, status, tag, stamp), four AO222 and an OR4 a bit
+     - 10,880
+     - 1,750
+   * - port selects
+     - 8 ports of 16-to-1 selects of 26 bits (eight candidates, eight input registers), about seven cells a bit
+     - about 1,460
+     - 230
+   * - age comparison
+     - 8 ports of 28 modular 8-bit compares, about 12 cells each
+     - about 2,700
+     - 240
 
 T holds the storage beside the arbiters that it feeds: the request queues and
 the response storage of each port towards that port's pins on T's south edge,
 the release queues towards the release pins at the mouth of the middle
-channel. At about 74% before the clock tree T becomes the densest tile of the
-block, and the trial placement decides whether it holds the queues at depth 3.
+channel. At about 87% before the clock tree T is by far the densest tile of
+the block. Whether it holds the queues at depth 3 is decided at the trial
+placement, together with the bench's directed case of skipped issues (see
+Queue depth). Depth 2 takes about 1,400 um2 off T, to about 80%, and is the
+fallback if T does not place at depth 3.
 
 Models
 ~~~~~~
@@ -1450,4 +1572,7 @@ The queues at the ingress and release ports change no protocol model. A queue
 keeps a port's order to one home, and the slices receive the same messages as
 in release 1.1. The flow control of the response storage, with entries removed
 out of order against the link's slack, and the binding of each response to its
-port and tag are checked in a model of their own (see Protocol models).
+port and tag are checked in the response store model (see Protocol models), at
+a slack of 2 and a storage of 3. The bypass from the input register to a port,
+the design's slack of 5, the storage size of 12 and the queues' throughput lie
+outside that model and are left to the bench.
