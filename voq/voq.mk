@@ -1,0 +1,51 @@
+# make -f voq/voq.mk TARGET, from the repository's root
+# release 2.0, the queued crossbar: release 1.1's patched RTL with the modules of voq/rtl
+# laid over it, and release 1.1's patched bench with the bench patch of release 2.0
+
+VERILATOR ?= verilator
+
+VOQ_BUILD := build/voq
+VOQ_SRC := $(VOQ_BUILD)/src
+ECO_SRC := build/eco/src
+VOQ_DESIGN := voq/bmu.json
+
+.PHONY: voq-src voq-copies voq-lint FORCE
+
+# sources
+# release 1.1's copies first, then the layers of release 2.0
+voq-src:
+	$(MAKE) -f eco/eco.mk eco-src
+	$(MAKE) -f voq/voq.mk voq-copies
+
+voq-copies: $(VOQ_SRC)/rtl.stamp $(VOQ_SRC)/tb.stamp
+
+# Each copy is built in a folder of its own and replaced, with its stamp renewed, only
+# when its content changes. The rules run every time, so that a file taken out of voq/rtl
+# or a bench patch taken away also reaches the copy.
+VOQ_LAYER_rtl = cp voq/rtl/*.sv $(VOQ_SRC)/new-rtl/rtl/
+VOQ_LAYER_tb = $(if $(wildcard voq/tb.patch),cd $(VOQ_SRC)/new-tb && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/voq/tb.patch)
+
+define voq_copy
+$(VOQ_SRC)/$(1).stamp: FORCE
+	test -f $(ECO_SRC)/$(1).stamp
+	rm -rf $(VOQ_SRC)/new-$(1)
+	mkdir -p $(VOQ_SRC)/new-$(1)
+	cp -r $(ECO_SRC)/$(1) $(VOQ_SRC)/new-$(1)/
+	$(VOQ_LAYER_$(1))
+	if diff -r -q $(VOQ_SRC)/new-$(1)/$(1) $(VOQ_SRC)/$(1) > /dev/null 2>&1; then \
+	  rm -rf $(VOQ_SRC)/new-$(1); test -f $$@ || touch $$@; \
+	else \
+	  rm -rf $(VOQ_SRC)/$(1); mv $(VOQ_SRC)/new-$(1)/$(1) $(VOQ_SRC)/$(1); rm -rf $(VOQ_SRC)/new-$(1); touch $$@; \
+	fi
+endef
+$(eval $(call voq_copy,rtl))
+$(eval $(call voq_copy,tb))
+
+# lint
+# the design's files as the description lists them, with the models of the macros and cells
+# that it instantiates; the waivers in voq/lint.vlt cover those models and the package
+VOQ_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(VOQ_DESIGN)"))["files"]))')
+VOQ_LINT_MODELS = $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v
+
+voq-lint: voq-src
+	$(VERILATOR) --lint-only -Wall --top-module bmu voq/lint.vlt $(VOQ_RTL) $(VOQ_LINT_MODELS)
