@@ -122,6 +122,7 @@ module bmu
 
   // pool, BIST and register crossing
   logic              alloc_idle;
+  logic              release_idle;
   logic [SLICES-1:0] stash_filled;
   logic [7:0]        pool_pages;
   logic              bist_register_start;
@@ -250,7 +251,8 @@ module bmu
     .port_ready  (rel_ready),
     .rls_valid   (rls_valid),
     .rls_data    (rls_data),
-    .rls_ready   (rls_ready)
+    .rls_ready   (rls_ready),
+    .idle        (release_idle)
   );
 
   // close updates
@@ -286,7 +288,7 @@ module bmu
     .clk            (core_clk),
     .reset          (core_reset),
     .start          (bist_register_start),
-    .alloc_idle     (alloc_idle),
+    .alloc_idle     (alloc_idle && release_idle),
     .traffic_reset  (traffic_reset),
     .ports_reopened (ports_reopened),
     .slice_start    (bist_start),

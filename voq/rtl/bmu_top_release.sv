@@ -19,7 +19,9 @@ module bmu_top_release
   // rls links by home slice
   output logic [SLICES-1:0]                rls_valid,
   output logic [SLICES-1:0][RELEASE_W-1:0] rls_data,
-  input  logic [SLICES-1:0]                rls_ready
+  input  logic [SLICES-1:0]                rls_ready,
+
+  output logic                          idle
 );
 
   localparam int STAMP_W = 6;
@@ -37,7 +39,8 @@ module bmu_top_release
   logic [SLICES-1:0][PORTS-1:0]                    home_grant;
   logic [SLICES-1:0]                               link_ready;
   logic [SLICES-1:0][RELEASE_W-1:0]                selected;
-  logic [PORTS-1:0]                                unused_port_empty;
+  logic [PORTS-1:0]                                port_empty;
+  logic                                            idle_q;
 
   // port registers and queues
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -60,7 +63,7 @@ module bmu_top_release
       .after_valid (port_after_valid[p]),
       .after_stamp (port_after_stamp[p]),
       .pop         (port_pop[p]),
-      .empty       (unused_port_empty[p])
+      .empty       (port_empty[p])
     );
   end
 
@@ -117,5 +120,18 @@ module bmu_top_release
       .link_ready (rls_ready[h])
     );
   end
+
+  // drained for BIST
+  // the sequencer waits for this as well as the allocation side, so that no release
+  // reaches a slice once the slices' run has begun
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      idle_q <= 1'b0;
+    end else begin
+      idle_q <= port_ready == '0 && port_empty == '1 && rls_valid == '0;
+    end
+  end
+
+  assign idle = idle_q;
 
 endmodule
