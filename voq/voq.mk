@@ -49,3 +49,22 @@ VOQ_LINT_MODELS = $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v
 
 voq-lint: voq-src
 	$(VERILATOR) --lint-only -Wall --top-module bmu voq/lint.vlt $(VOQ_RTL) $(VOQ_LINT_MODELS)
+
+# layout of the top
+# release 1.0's slice by its signed-off views, the top synthesized and laid out anew in
+# build/voq/bmu at the eight threads of the released layouts
+VOQ_TOP := $(VOQ_BUILD)/bmu
+VOQ_THREADS := 8
+VOQ_TOP_SETTINGS = TOP_BUILD=$(VOQ_TOP) "TOP_RTL=$(VOQ_RTL)" PNR_THREADS=$(VOQ_THREADS) SYNTH_THREADS=$(VOQ_THREADS)
+
+.PHONY: voq-slice voq-synth voq-trial
+
+voq-slice:
+	$(MAKE) -f flow/flow.mk slice-all PNR_THREADS=8 SYNTH_THREADS=8
+
+voq-synth: voq-src voq-slice
+	$(MAKE) -f flow/top.mk $(VOQ_TOP_SETTINGS) top-synth
+
+# the trial: placement and global route, judged before detailed routing
+voq-trial: voq-synth
+	$(MAKE) -f flow/top.mk $(VOQ_TOP_SETTINGS) top-global-route
