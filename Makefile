@@ -76,24 +76,24 @@ early-1ghz:
 	$(MAKE) -f grade/grade.mk grade-top-synth
 	$(SIGNOFF) run signoff/bmu_1ghz.toml --early build/1ghz/bmu/synth/bmu.v --out $(SIGNOFF_OUT)/early-bmu_1ghz -j $(SIGNOFF_CORES)
 
-# whole sign-off of every level of every release, with the project's own checks beside
-# them: release 1.0, the ECO of release 1.1 on its routed top, and the 1 GHz grade. make -k
-# signoff runs every part and reports each failure. The parts fit the machine's 15 cores
-# and 47 GB alone (README, Build and test): the five layouts at eight threads; then both
-# slices' sign-offs at SIGNOFF_SLICE_CORES threads beside the three kinds of own checks;
-# then the three tops' sign-offs at SIGNOFF_TOP_CORES threads, each started as soon as its
-# slice has passed. make gives a free place to the first ready part in the list below, so
-# the own checks start before the tops, and at most SIGNOFF_PARTS recipes run at once: no
-# more than three top sign-offs (each up to 11 GB) and one own check share the memory.
-# Each part prints its start and end.
-SIGNOFF_PARTS := 4
+# whole sign-off of every level of every release, with the project's own checks: release
+# 1.0, the ECO of release 1.1 on its routed top, and the 1 GHz grade. make -k signoff runs
+# every part and reports each failure. The plan fits the machine's 15 cores and 47 GB
+# alone (README, Build and test). First the five layouts at eight threads, then both
+# slices' sign-offs at four threads beside the three kinds of own checks, at most five
+# parts at once. Then the tops of release 1.0 and of the grade side by side at five threads
+# each, since a top's run holds up to 20 GB at five threads and 23 GB at seven, and last
+# the top of release 1.1 alone at fourteen.
+SIGNOFF_FIRST_PARTS := 5
 SIGNOFF_SLICE_CORES := 4
 SIGNOFF_TOP_CORES := 5
+SIGNOFF_LAST_CORES := 14
 part_start = @echo "PART $@ start $$(date -u +%FT%TZ)"
 part_end = @echo "PART $@ end $$(date -u +%FT%TZ)"
 
-.PHONY: layout eco-layout grade-layout signoff signoff-parts signoff-slice signoff-top signoff-eco \
-  signoff-slice-1ghz signoff-1ghz own-checks eco-own-checks grade-own-checks handoff
+.PHONY: layout eco-layout grade-layout signoff signoff-first signoff-tops signoff-last signoff-slice signoff-top \
+  signoff-eco signoff-slice-1ghz signoff-1ghz signoff-top-run signoff-eco-run signoff-1ghz-run own-checks \
+  eco-own-checks grade-own-checks handoff
 
 # the signed-off GDS of release 1.0 comes from eight threads at both levels
 layout:
@@ -118,25 +118,23 @@ grade-layout: eco-copies
 	$(MAKE) -f grade/grade.mk grade-src grade-layout
 	$(part_end)
 
+# each phase runs even when one before it failed, so that every failure is reported
 signoff:
-	$(MAKE) -j $(SIGNOFF_PARTS) signoff-parts
+	status=0; \
+	$(MAKE) -j $(SIGNOFF_FIRST_PARTS) signoff-first || status=1; \
+	$(MAKE) -j 2 signoff-tops || status=1; \
+	$(MAKE) signoff-last || status=1; \
+	exit $$status
 
-signoff-parts: signoff-slice signoff-slice-1ghz own-checks eco-own-checks grade-own-checks \
-  signoff-top signoff-eco signoff-1ghz
+signoff-first: signoff-slice signoff-slice-1ghz own-checks eco-own-checks grade-own-checks
+
+signoff-tops: signoff-top-run signoff-1ghz-run
+
+signoff-last: signoff-eco-run
 
 signoff-slice: layout
 	$(part_start)
 	$(SIGNOFF) run signoff/bmu_slice.toml -j $(SIGNOFF_SLICE_CORES)
-	$(part_end)
-
-signoff-top: signoff-slice
-	$(part_start)
-	$(SIGNOFF) run signoff/bmu.toml -j $(SIGNOFF_TOP_CORES)
-	$(part_end)
-
-signoff-eco: signoff-slice eco-layout
-	$(part_start)
-	$(SIGNOFF) run signoff/bmu_eco.toml -j $(SIGNOFF_TOP_CORES)
 	$(part_end)
 
 signoff-slice-1ghz: grade-layout
@@ -144,9 +142,29 @@ signoff-slice-1ghz: grade-layout
 	$(SIGNOFF) run signoff/bmu_slice_1ghz.toml -j $(SIGNOFF_SLICE_CORES)
 	$(part_end)
 
+# the tops on their own, with their slices and layouts made before
+signoff-top: signoff-slice
+	$(MAKE) signoff-top-run
+
+signoff-eco: signoff-slice eco-layout
+	$(MAKE) signoff-eco-run
+
 signoff-1ghz: signoff-slice-1ghz
+	$(MAKE) signoff-1ghz-run
+
+signoff-top-run:
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu.toml -j $(SIGNOFF_TOP_CORES)
+	$(part_end)
+
+signoff-1ghz-run:
 	$(part_start)
 	$(SIGNOFF) run signoff/bmu_1ghz.toml -j $(SIGNOFF_TOP_CORES)
+	$(part_end)
+
+signoff-eco-run:
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu_eco.toml -j $(SIGNOFF_LAST_CORES)
 	$(part_end)
 
 # the layouts' thread count is part of their stages' inputs, so the checks name the same
