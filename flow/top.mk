@@ -183,12 +183,14 @@ build/top_floorplan_notes.txt: $(FLOORPLAN_DIR)/bmu_floorplan.def scripts/top_ch
 # scan flops, a first placement and the chains by location
 top-scan: $(SCAN_DIR)/bmu_scan_stitch.odb
 
-$(eval $(call content_stamp,$(STAMPS)/scan_swap.sha,flow/top_scan_swap.tcl $(LOAD_FILES) $(FLOORPLAN_DIR)/bmu_floorplan.def,\
+TOP_SCAN_SWAP ?= flow/top_scan_swap.tcl
+
+$(eval $(call content_stamp,$(STAMPS)/scan_swap.sha,$(TOP_SCAN_SWAP) $(LOAD_FILES) $(FLOORPLAN_DIR)/bmu_floorplan.def,\
   $(SCAN_FLOPS) $(LOAD_SETTINGS),$(FLOORPLAN_DIR)/bmu_floorplan.odb))
 $(SCAN_DIR)/bmu_scan_swap.odb: $(STAMPS)/scan_swap.sha
 	mkdir -p $(SCAN_DIR)
 	RESULTS_DIR=$(SCAN_DIR) INPUT_ODB=$(FLOORPLAN_DIR)/bmu_floorplan.odb \
-	  $(call PNR_RUN,flow/top_scan_swap.tcl,$(SCAN_DIR)/scan_swap.log)
+	  $(call PNR_RUN,$(TOP_SCAN_SWAP),$(SCAN_DIR)/scan_swap.log)
 
 $(eval $(call content_stamp,$(STAMPS)/global_place.sha,flow/top_global_place.tcl $(LOAD_FILES) $(TIMING_FILES) \
   $(SCAN_DIR)/bmu_scan_swap.odb,$(PLACE_DENSITY) $(LOAD_SETTINGS)))

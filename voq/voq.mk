@@ -52,10 +52,11 @@ voq-lint: voq-src
 
 # layout of the top
 # release 1.0's slice by its signed-off views, the top synthesized and laid out anew in
-# build/voq/bmu at the eight threads of the released layouts
+# build/voq/bmu at the eight threads of the released layouts; its clock gates stay out of the
+# scan swap, with their test enables on scan_en
 VOQ_TOP := $(VOQ_BUILD)/bmu
 VOQ_THREADS := 8
-VOQ_TOP_SETTINGS = TOP_BUILD=$(VOQ_TOP) "TOP_RTL=$(VOQ_RTL)" PNR_THREADS=$(VOQ_THREADS) SYNTH_THREADS=$(VOQ_THREADS)
+VOQ_TOP_SETTINGS = TOP_BUILD=$(VOQ_TOP) "TOP_RTL=$(VOQ_RTL)" TOP_SCAN_SWAP=voq/top_scan_swap.tcl PNR_THREADS=$(VOQ_THREADS) SYNTH_THREADS=$(VOQ_THREADS)
 
 .PHONY: voq-slice voq-synth voq-trial
 
