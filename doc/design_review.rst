@@ -268,7 +268,7 @@ those of ``bmu_tb``.
      - moderate
      - The cell estimate started from 17,000 cells for the top instead of the released top's 39,309 as synthesized.
      - The estimate starts from 39,309 cells, about 65,000 as synthesized against the locked planned size of 130,000 (restated under W-2).
-     - the first synthesis and the trial placement
+     - the first synthesis and the trial at global route (R54): 111,942 cells as synthesized, so the estimate was low again; open
    * - V-5
      - low
      - The bench failed the workload unless the latency was exactly 6 cycles, and the ``contention`` run ran from seed 1 only.
@@ -283,7 +283,7 @@ those of ``bmu_tb``.
      - serious
      - T's area took a scan flip-flop at 0.30 um2 and every gate at 0.09 um2, where the kit's SDFHx1 is 0.3645 um2, its clock gate 0.262 um2 and the multiplexer cells AO22 and AO222 0.131 and 0.175 um2. It counted 10,000 cells for the response selection, which needs about 20,000: 64 slice and port pairs with oldest-for-port masks of 12 x 11 terms and 12-to-1 selects of 34 bits, 16-to-1 port selects and 8 x 28 modular 8-bit compares. T then stands at about 78% with the kit's cells and about 84% with the selection counted, not 74%.
      - The specification counts T's cells with the kit's cells and the selection from its structure: about 17,400 um2, 87% before the clock tree and repair, and about 87,000 cells as synthesized. Depth 2 saves 3,328 scan flip-flops (about 1,210 um2, about 1,400 um2 with its head reads and clock gates) and is the fallback. The trial placement decides.
-     - the first synthesis and the trial placement
+     - the trial at global route (R54): the top's cells took 22,104 um2 and T and every channel filled, and global route overflowed by 44,812 tracks; depth 3 with this structure does not fit, and the structure is open
    * - W-3
      - moderate
      - The specification trimmed a backlog by one for each refused transfer and had a fifth skipped issue cost one transfer. A refused port slips by one edge and lowers the next home in its sequence, so with the ports in step each entry above a full home costs about eight refusals, and the ``req`` buffer's margin of four skips is not renewed at full load. In a cycle model a home whose 24 entries are full with the ports in step, and whose slice holds one request stored since a stall, loses 32 transfers to four skips, 7,968 of 8,000 (6.37 G cells/s).

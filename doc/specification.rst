@@ -1436,7 +1436,14 @@ Budgets
 ~~~~~~~
 
 The figures below are estimates from the storage table and release 1.1's
-layout. The first synthesis and the trial placement will restate them.
+layout. The first synthesis and the trial at global route (R54) gave 111,942
+cells, 22,447 of them registers, and 16,255 um2 of the top's cells as
+synthesized, 2.8 times release 1.1's. At global route the top's cells took
+22,104 um2, T and every channel were full, setup stood at -424 ps and the route
+overflowed by 44,812 tracks, against 444 for release 1.1. Release 2.0 at depth
+3 with the structure below therefore does not fit the released outline. The
+depth and the response selection are to be chosen again from that trial, and
+the estimates below stand until then.
 
 .. list-table::
    :header-rows: 1

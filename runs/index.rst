@@ -593,6 +593,28 @@ fast corner; area is the standard-cell area without the SRAMs.
      - as signed off
      - as signed off
      - not taken
+   * - R53
+     - b5e9a07, a clean clone with an empty home
+     - all levels of releases 1.0, 1.1 and 1.2
+     - ``make -k signoff``: every GDS at its signed-off digest, both slices SIGNOFF PASS, every own check passed; the tops of 1.0 and of the grade killed when the 47 GB filled, 1.1's stopped after 10 checks passed
+     - as signed off
+     - as signed off
+     - as signed off
+     - not routed again
+     - as signed off
+     - as signed off
+     - not taken
+   * - R54
+     - 26872e8 and cfe3b61
+     - ``bmu`` of release 2.0
+     - global route, stopped: did not fit
+     - -424.1
+     - -8,008.4
+     - -50.9
+     - 44,812 tracks
+     - not routed
+     - 111,942 synthesized, 159,501 at global route
+     - 22,104 without the slices
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -608,4 +630,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``,
 ``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``,
 ``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``,
-``R48-grade-top-closure.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, and R49 to R52 in that of R48.
+``R48-grade-top-closure.rst``, ``R53-release-run.rst``, ``R54-voq-trial.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, and R55 in that of R53.
