@@ -51,6 +51,35 @@ the crowded T.
 .. image:: ../doc/images/bmu_voq_trial_place.png
    :width: 480
 
+Two more syntheses of the same RTL, from copies with lower depths that were not
+kept, show where the area goes (the top's cells without the slices, as
+synthesized):
+
+.. list-table::
+   :header-rows: 1
+
+   * - QUEUE_DEPTH, RSP_DEPTH
+     - Cells
+     - Registers
+     - Top's cell area
+   * - 3, 12 (the specification)
+     - 111,942
+     - 22,447
+     - 16,255 um2
+   * - 2, 12
+     - 106,746
+     - 19,119
+     - 14,925 um2
+   * - 2, 8
+     - 90,598
+     - 17,599
+     - 12,829 um2
+
+Each unit of queue depth costs about 1,330 um2 and each entry of the response
+storage about 520 um2 (in eight slices, most of it in the per-port candidate
+selects), and even at depths 2 and 8 the top's cells are 2.2 times release
+1.1's.
+
 So release 2.0 at depth 3 with this structure did not route in the released
 outline, with a hundred times release 1.1's overflow. The trial was stopped
 after the first global route. Depth 2 takes about 1,400 um2 off, small beside
