@@ -1445,6 +1445,8 @@ overflowed by 44,812 tracks, against 444 for release 1.1. Release 2.0 at depth
 depth and the response selection are to be chosen again from that trial, and
 the estimates below stand until then.
 
+Section Structure after the trial derives the area budget and the rework.
+
 .. list-table::
    :header-rows: 1
 
@@ -1571,6 +1573,400 @@ the block. Whether it holds the queues at depth 3 is decided at the trial
 placement, together with the bench's directed case of skipped issues (see
 Queue depth). Depth 2 takes about 1,400 um2 off T, to about 80%, and is the
 fallback if T does not place at depth 3.
+
+Structure after the trial
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's added cells must fit in T beside release 1.1's, in about 2,900
+um2 as synthesized (estimate). R54's structure added 10,537 um2. The structure
+chosen for the rework, response pairs with queues of one entry, adds about
+2,750 um2 (estimate). The sections above describe R54's structure until the RTL
+is reworked.
+
+Area budget
+^^^^^^^^^^^
+
+The top's logic stands in T. The channels keep their tracks for the links and
+scan wires (77 to 94% of the free tracks in the two south channels and 77 to
+85% in the middle channel west of T, see Channel budget), and a cell placed in
+a channel takes M2 and M4 tracks from those runs. The middle channel east of T
+and the north channel have more room, but they serve slices 3 and 7 and lie far
+from the crossbar. The top is placed at a target density of 0.55, so T holds
+about 12,180 um2 of cells before the placer moves the rest into the channels,
+which is what R54 showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - T's rows
+     - about 22,150 um2
+     - 136.94 x 161.73 um between slices 4 and 0, from the floorplan's rules in section Top, without the channels above and below T
+   * - cells that T holds at the top's placement density
+     - about 12,180 um2
+     - 0.55 of T's rows
+   * - release 1.1's cells at global route
+     - 8,050 um2
+     - release 1.1 and the 1 GHz grade, all counted in T
+   * - room for added cells at global route
+     - about 4,130 um2
+     - the difference
+   * - growth from synthesis to global route
+     - 1.41
+     - 8,050 against 5,718 um2 for release 1.1 (1.36 in R54, 22,104 against 16,255)
+   * - budget for release 2.0's added cells as synthesized
+     - about 2,900 um2 (estimate)
+     - 4,130 / 1.41
+
+For comparison, R54 added 10,537 um2 as synthesized and about 14,050 um2 at
+global route.
+
+The budget is uncertain in both directions. T has not been routed with its
+whole area at the placement density. Release 1.1 stands at about 36% of T and
+overflowed by 444 tracks at global route, which detail routing cleared. If T
+routes only at 0.45, the budget falls to about 1,400 um2. Release 1.1's link
+repeaters in the channels are counted in T above, and each 100 um2 of its cells
+that lies outside T raises the budget by about 70 um2. The growth factor moves
+it by about 100 um2.
+
+The next trial measures the budget. It first counts the area of release 1.1's
+routed cells inside T's box. It then takes the chosen structure through
+synthesis and global route and reports the top's cell area inside T's box and
+in each channel, T's density, the overflow by layer inside T and in each
+channel, and setup before repair. The structure fits if no added cell lies
+outside T and the overflow stays at release 1.1's order, a few hundred tracks.
+A second synthesis with the request queues one entry deeper gives a second
+point, so that the two bracket T's ceiling.
+
+Where R54's area went
+^^^^^^^^^^^^^^^^^^^^^
+
+R54's added cells are counted below from the RTL with the kit's cells (section
+Budgets): a plain flip-flop at 0.2916 um2 as synthesized (6,465 um2 for 22,171
+in R54), the clock gate at 0.262 um2, an and-or select at one AO22 for two
+inputs, one AO222 for three and four AO222 and an OR4 for twelve, and other
+gates at about 0.09 um2. Three figures that the RTL does not fix are fitted to
+R54's three syntheses: 1.2 gates a term of the oldest-for-port masks, 0.75
+gates a bit of an age comparison, and 25 gates a queue plus 16.5 an entry for
+the counts, pointers, full flags and write enables. The count then meets
+16,255, 14,925 and 12,829 um2 within 0.1%, and gives 1,329 um2 a unit of queue
+depth and 526 um2 a response entry. The split between the comparisons and the
+queue control is the least certain part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Units
+     - Count
+     - Area (um2, estimate)
+   * - queue entries (request 4,032, release 2,880), response entries and input registers (2,952), port registers (368)
+     - ``bmu_top_home_queue``, ``bmu_top_port_queues``, ``bmu_top_response_store``
+     - 10,232 flip-flops
+     - 2,984
+   * - queue counts and pointers with their control
+     - ``bmu_top_home_queue``, ``bmu_top_port_queues``
+     - 768 flip-flops, 128 queues
+     - 1,082
+   * - stamps (6 bits in the queues, 8 in the response entries)
+     - ``bmu_top_home_queue``, ``bmu_top_response_store``
+     - 3,072 flip-flops
+     - 896
+   * - clock gates of the entries
+     - ``bmu_top_home_queue``, ``bmu_top_response_store``
+     - 480
+     - 126
+   * - queue head reads (head payload, second and next stamp)
+     - ``bmu_top_home_queue``
+     - 3,840 bits of three inputs
+     - 672
+   * - candidate selects (data 26, first and second stamp 16)
+     - ``bmu_top_response_store``
+     - 64 x 42 bits of twelve inputs
+     - 2,124
+   * - candidate against input register, next stamp
+     - ``bmu_top_response_store``
+     - 64 x 34 bits
+     - 308
+   * - oldest and second oldest entry for each port
+     - ``bmu_top_response_store``
+     - 16,896 mask terms
+     - 1,963
+   * - valid bits and age matrices with their update
+     - ``bmu_top_response_store``
+     - 632 flip-flops
+     - 374
+   * - age comparison at 16 homes and 8 ports, with counters and oldest sets
+     - ``bmu_top_oldest_arbiter`` in ``bmu_top_alloc_slice``, ``bmu_top_release``, ``bmu_top_alloc_port``
+     - 896 compares of 6 bits, 448 of 8, 352 flip-flops
+     - 777
+   * - port FIFOs and ``rsp`` FIFOs removed
+     - release 1.1's ``bmu_top_port_buffer``, ``bmu_link_in``
+     - 2,080 flip-flops
+     - -771
+   * - total added
+     -
+     -
+     - 10,534 (10,537 synthesized)
+
+The response side took 6,180 um2, 59% of the growth. Its candidate selects and
+masks alone took 4,090 um2, more than the budget, because every entry of a
+slice is offered to every port. The request and release queues with their home
+arbiters took about 5,020 um2, of which about 4,000 um2 grow with the depth.
+The age comparisons took less than a tenth. No depth of R54's structure fits,
+since depth 1 still keeps the 6,180 um2 of the response side.
+
+Candidate structures
+^^^^^^^^^^^^^^^^^^^^
+
+Three structures are compared, each counted in the same way.
+
+A, R54's structure at the lowest settings synthesized, ``QUEUE_DEPTH`` 2 and
+``RSP_DEPTH`` 8, with 5-bit queue stamps and 7-bit response stamps.
+
+B, response pairs (below), with queues of two entries and R54's stamped
+arbiters at homes and ports. Its variant B' keeps the release queues at one
+entry.
+
+C, response pairs with queues of one entry. A queue is then one register with a
+valid bit, and its stamp has 4 bits, because at most eight entries wait for a
+home.
+
+In the response pairs, each slice has two entries at the top for each port, 64
+pairs of 31 bits an entry (page 14, cell 4, status 2, tag 6, stamp 5). A home
+grants a port's queue head only while that port's pair at the home's slice has
+an entry that is not taken, and a queue without one is left out of the home's
+age comparison. The count of taken entries includes the reservations made at
+the edge but not the departures, so the port's grant stays off the home's path.
+The grant reserves the entry and writes the request's tag into it, and the tag
+FIFO keeps only the port, 3 bits. At the edge at which a response enters the
+top (edge 6, where R54 loads the input register), it is written into the
+reserved entry of the port at the head of its slice's tag FIFO, which that edge
+pops. The slice answers in request order, so the head belongs to that response,
+and each entry holds the port and tag of its own request. The ``rsp`` ready
+register stays high once out of reset, because every response has its entry
+before its request is issued. Each port chooses among the older entries of its
+eight pairs, oldest first with round robin among equals, as R54 does. At most
+16 responses are stored for a port, so 5-bit stamps compared modulo 32 are
+exact, and every response is presented within 16 cycles of entering the top.
+Latency without contention stays 7 cycles.
+
+Two entries a pair are enough in the window. An entry is taken from the grant
+to the port's grant, 4 cycles to the top, one to the port register and up to
+seven of waiting, and is seen free one cycle later, 13 cycles in all. A port's
+requests to one home are issued 8 cycles apart, so a reservation never holds a
+grant back there. Placed at its port's select, each pair is written by its
+slice's response and tag wires, and each queue, placed at its home's select, is
+written by its port register. That is release 1.1's wiring pattern, each port's
+data fanned out to eight homes and each slice's to eight ports, in place of
+R54's 64 candidate buses of 34 bits.
+
+Order kept per home and per port instead of per entry was also counted, as a
+FIFO of the arrival sets (one 8-bit mask for each edge with arrivals) behind a
+head mask that the grants clear. It costs the same as the stamps within 1%
+(2,749 against 2,745 um2 for C) and is not a saving, though it takes the
+comparisons off the grant path. A buffer shared by all homes at each port was
+not counted further. To hold a home's wait of ``W`` cycles in the window it
+needs ``W`` entries a port, against ``ceil(W/8)`` in each queue, and its issue
+needs a select for every port and home.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (um2 as synthesized, estimate)
+     - A
+     - B
+     - B'
+     - C
+   * - request queues with control, clock gates and head reads
+     - 1,688
+     - 1,688
+     - 1,688
+     - 776
+   * - release queues, the same
+     - 1,414
+     - 1,414
+     - 664
+     - 664
+   * - home arbiters
+     - 410
+     - 410
+     - 377
+     - 344
+   * - port registers
+     - 107
+     - 107
+     - 107
+     - 107
+   * - response side, R54's store (A) or 128 entries of pairs with reservations, clock gates and reads (B, C)
+     - 3,664
+     - 1,720
+     - 1,720
+     - 1,720
+   * - tag FIFOs narrowed to the port
+     -
+     - -297
+     - -297
+     - -297
+   * - port arbiters
+     - 270
+     - 205
+     - 205
+     - 205
+   * - FIFOs removed
+     - -771
+     - -771
+     - -771
+     - -771
+   * - added cells as synthesized
+     - about 6,800 (7,111 measured with 6- and 8-bit stamps)
+     - about 4,470
+     - about 3,690
+     - about 2,750
+   * - flip-flops added
+     - about 7,800
+     - about 8,470
+     - about 6,930
+     - about 5,000
+   * - at global route (x 1.41)
+     - about 9,600
+     - about 6,300
+     - about 5,200
+     - about 3,880
+   * - T's rows taken at global route, with release 1.1's cells
+     - 80%
+     - 65%
+     - 60%
+     - 54%
+   * - against the budget of about 2,900
+     - 3,900 over
+     - 1,570 over
+     - 790 over
+     - 150 under
+
+C's queue control is taken at the rate fitted to R54. Counted directly for a
+one-entry queue it is about 180 um2 less on each side, which the figures above
+do not take.
+
+The rate with each depth was taken from a cycle model of the request side,
+written from the rules of section Queue depth and run from 100 random starts,
+with skips forced on the fullest home at the window's start. It reproduces the
+mean backlog of 5.8 and the largest of 22 that section Queue depth gives at
+depth 3, but passes about two more skips than the figures of that section, so
+only the differences between depths are taken from it. It has no response side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Windows of 8,000 without forced skips
+     - Most skips that every start passed
+     - Windows failed with 8 skips
+     - Requests a cycle under random traffic
+     - Mean and largest backlog after random traffic
+   * - 1
+     - 100 of 100
+     - 4
+     - 81 of 100
+     - 5.70 to 6.03
+     - 2.3 and 9
+   * - 2
+     - 100 of 100
+     - 6
+     - 14 of 100
+     - 6.61 to 7.20
+     - 4.1 and 16
+   * - 3
+     - 100 of 100
+     - 7
+     - 2 of 100
+     - 7.01 to 7.59
+     - 5.8 and 22
+
+Release 1.1's port FIFOs take 4.83 to 5.20 requests a cycle in the same model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case of the *Design review*
+     - A
+     - B and B'
+     - C
+   * - V-1, a late slice's responses
+     - not covered, since 8 entries fall short of the 12 that a wait of 7 and a slack of 5 need, and a slice whose responses wait more than 3 cycles drops ready in the window
+     - covered by oldest first at the ports, and a waiting response can no longer stop its slice
+     - as B
+   * - V-2, the goals after random traffic
+     - depth 2, room for a backlog of 9
+     - room for 9 (B), for 9 at requests and 1 at releases (B')
+     - room for 1, and 8,000 of 8,000 from every start without forced skips
+   * - V-3 and W-13, port and tag of each response
+     - as R54
+     - each entry holds the port and tag of its own request, bound at the edge of entry, and the response store model is rewritten for pairs
+     - as B
+   * - W-3, margin against skipped issues
+     - as section Queue depth at depth 2
+     - about two skips more than C at the request side, and the response side causes no skips
+     - the slice's four skips counted from the last drain and nothing at the top, and the response side causes no skips
+   * - W-4, the throttled walk
+     - as section Queue depth
+     - the bound ``backlog + 7 <= 8 x QUEUE_DEPTH`` stands
+     - as B, with a mean backlog of 2.3
+   * - W-5, one port's backlog in a slice's storage
+     - stops the slice for every port, for up to 64 cycles at 8 entries
+     - stops only that port's requests to that home, after two responses
+     - as B
+
+Choice
+^^^^^^
+
+C is chosen for the rework. It is the only structure found within the budget,
+about 2,750 um2 against about 2,900, and at global route it brings T to about
+54% of its rows, just under the placement density. It keeps the latency of 7
+cycles, the oldest-first order at homes and ports on which V-1 and V-2 rest,
+and its window takes 8,000 of 8,000 from every start in the cycle model. Its
+response pairs remove the 4,090 um2 of selects and masks, stop the response
+side from ever stalling a slice, and bound a response's wait at 16 cycles.
+
+C pays in margin and in rate. At one entry the top holds no margin against
+skipped issues, which is then the four of the slice's ``req`` receive buffer,
+counted from the last drain. A fifth skip fails 14 of 100 windows in the model,
+and in V-1 a slice whose stash ran empty skipped four. With the response side
+no longer dropping ready, the remaining causes are the stash and the
+``cls_out`` link. Under uniform random traffic the rate falls to about 5.7 to
+6.0 requests a cycle (estimate), above release 1.1's 4.8 to 5.2 in the same
+model, and the interface's figure of 7.20 to 7.33 must be restated. Its margin
+against the budget, about 150 um2, is smaller than the estimate's own error.
+
+``QUEUE_DEPTH`` becomes a parameter of each side, so that the trial can set the
+request side to two entries (B') if T's measured ceiling allows, about 790 um2
+more than the budget. If the bench's count of skips between drains exceeds
+four, no structure found both fits the budget and keeps the goals. The smallest
+shortfall is then B', about 790 um2 as synthesized and 1,100 um2 at global
+route, 5% of T's rows. If the trial puts T's ceiling near 0.45, C itself is
+about 1,400 um2 over. Closing either gap needs a larger T or a lower goal, and
+both are limits of the specification, which this section leaves as they are.
+
+The rework changes sections Queues and storage, Queue depth, Response storage,
+Arbitration, Port ready and Budgets above, the response store model, and in
+*Interface of PAHRUMP-BMU*, section Release 2.0, the queue of 3 entries, the 12
+shared entries, the stop of 96 cycles and the random rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open question
+     - Measured by
+   * - T's routable ceiling and the share of release 1.1's cells outside T
+     - the next trial at global route, with the request queues at one and at two entries
+   * - skipped issues of each slice between drains
+     - the bench's ``contention`` run, with the directed case of a home at the brink with ``k`` skips (W-3)
+   * - rate under random traffic with the response pairs
+     - the bench's ``alloc_per_cycle_random``; the cycle model has no response side
+   * - binding at entry and the reservations
+     - a response store model rewritten for pairs, with mutants that bind from a later head, skip a reservation, and release an entry early
 
 Models
 ~~~~~~
