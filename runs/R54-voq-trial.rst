@@ -89,3 +89,24 @@ the structure itself: the 64 candidate selects of the response side (about
 every queue entry (768 flip-flops a unit of depth), measured against the
 trial before the specification's depth is chosen. Nothing was routed in
 detail.
+
+The bench on release 2.0's RTL
+------------------------------
+
+Release 2.0's bench patch (6b4a0f3) reaches nothing inside the design, as the
+sign-off command's design check requires (``signoff run signoff/bmu_voq.toml
+--only lock,design``: lock and design pass). Built with verilator and run at
+1.25 ns on the RTL of this trial, eleven of its twelve runs pass. ``contention``
+fails at the ninth of its twelve starts::
+
+  BENCH FAIL cycle 54814: start 9: window after the drain took 8.00 requests and 7.09 releases a cycle, expected 8
+
+In an earlier form of the bench that started with seed 9, the failure moved to
+whichever start came ninth, so it follows the state that the earlier starts
+leave, not a seed. A probe in a throwaway build showed the window after random
+traffic at that start taking 7,173 releases, with home 5's ``rls_ready`` low
+for 71 cycles and every other home's high, while each home took 850 to 945
+releases. A stall of a slice's release input beyond what the queues hold costs
+about eight refusals at the ports (the specification, section Queue depth),
+so 71 cycles cost 827 releases. Release 1.1's bench fails the same check at
+its fifth start (7.95). The miss stands in ``tb/pending``.
