@@ -78,22 +78,19 @@ early-1ghz:
 
 # whole sign-off of every level of every release, with the project's own checks: release
 # 1.0, the ECO of release 1.1 on its routed top, and the 1 GHz grade. make -k signoff runs
-# every part and reports each failure. The plan fits the machine's 15 cores and 47 GB
-# alone (README, Build and test). First the five layouts at eight threads, then both
-# slices' sign-offs at four threads beside the three kinds of own checks, at most five
-# parts at once. Then the tops of release 1.0 and of the grade side by side at five threads
-# each, since a top's run holds up to 20 GB at five threads and 23 GB at seven, and last
-# the top of release 1.1 alone at fourteen.
-SIGNOFF_FIRST_PARTS := 5
+# every part and reports each failure. The plan fits the machine's 15 cores and 47 GB alone
+# (README, Build and test): the five layouts at eight threads, both slices' sign-offs at four
+# beside the three kinds of own checks, and the three tops' sign-offs at seven, started by
+# scripts/signoff_tops.sh so that no two of them are in their busiest phase at once.
+SIGNOFF_PARTS := 6
 SIGNOFF_SLICE_CORES := 4
-SIGNOFF_TOP_CORES := 5
-SIGNOFF_LAST_CORES := 14
+SIGNOFF_TOP_CORES := 7
 part_start = @echo "PART $@ start $$(date -u +%FT%TZ)"
 part_end = @echo "PART $@ end $$(date -u +%FT%TZ)"
 
-.PHONY: layout eco-layout grade-layout signoff signoff-first signoff-tops signoff-last signoff-slice signoff-top \
-  signoff-eco signoff-slice-1ghz signoff-1ghz signoff-top-run signoff-eco-run signoff-1ghz-run own-checks \
-  eco-own-checks grade-own-checks handoff
+.PHONY: layout eco-layout grade-layout signoff signoff-parts signoff-tops signoff-slice signoff-top signoff-eco \
+  signoff-slice-1ghz signoff-1ghz signoff-top-run signoff-eco-run signoff-1ghz-run own-checks eco-own-checks \
+  grade-own-checks handoff
 
 # the signed-off GDS of release 1.0 comes from eight threads at both levels
 layout:
@@ -118,19 +115,14 @@ grade-layout: eco-copies
 	$(MAKE) -f grade/grade.mk grade-src grade-layout
 	$(part_end)
 
-# each phase runs even when one before it failed, so that every failure is reported
 signoff:
-	status=0; \
-	$(MAKE) -j $(SIGNOFF_FIRST_PARTS) signoff-first || status=1; \
-	$(MAKE) -j 2 signoff-tops || status=1; \
-	$(MAKE) signoff-last || status=1; \
-	exit $$status
+	$(MAKE) -j $(SIGNOFF_PARTS) signoff-parts
 
-signoff-first: signoff-slice signoff-slice-1ghz own-checks eco-own-checks grade-own-checks
+signoff-parts: signoff-slice signoff-slice-1ghz own-checks eco-own-checks grade-own-checks signoff-tops
 
-signoff-tops: signoff-top-run signoff-1ghz-run
-
-signoff-last: signoff-eco-run
+# the tops, once both slices have passed and every layout is made
+signoff-tops: signoff-slice signoff-slice-1ghz eco-layout grade-layout
+	scripts/signoff_tops.sh "$(SIGNOFF)" $(SIGNOFF_TOP_CORES)
 
 signoff-slice: layout
 	$(part_start)
@@ -164,7 +156,7 @@ signoff-1ghz-run:
 
 signoff-eco-run:
 	$(part_start)
-	$(SIGNOFF) run signoff/bmu_eco.toml -j $(SIGNOFF_LAST_CORES)
+	$(SIGNOFF) run signoff/bmu_eco.toml -j $(SIGNOFF_TOP_CORES)
 	$(part_end)
 
 # the layouts' thread count is part of their stages' inputs, so the checks name the same

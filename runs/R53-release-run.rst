@@ -64,9 +64,12 @@ the first synthesis and trial of release 2.0 at eight, held up to 22.6 GB
 (R55).
 
 The fix is the plan of ``make signoff`` in the README's section Build and
-test: the layouts, slices and own checks first, and then at most two tops at
-once. The run is to be made again, alone, at the start of a session. Nothing of
-this run signs a level off; the GDS digests and the slices' verdicts agree
+test: the layouts first, then the slices beside the own checks, and once both
+slices have passed the three tops at seven threads, each started by
+``scripts/signoff_tops.sh`` only once the top before it has reached its DRC
+(about 15 GB), so that no two tops are in their busiest phase at once and no
+more than two run. The run is to be made again, alone, at the start of a
+session. Nothing of this run signs a level off; the GDS digests and the slices' verdicts agree
 with R52. The sign-off command found no locked files beside the clone, so its
 lock check was not applicable there (as in R52); the lock is compared on every
 landing by CI.
