@@ -249,9 +249,14 @@ Known weaknesses and limits
   two count a slightly different number of cycles (R48).
 * CI passed in 20 min 26 s on a quiet machine with the grade's checks in (R40,
   f8e4f78), at the limit of its 20 minutes, and in 722 s at the landing of
-  9ad0350. It was not run again from a clean clone for release 1.2's last
-  commits.
+  9ad0350, and in 2142 s at the landing of 6fe5a0c. It was not run again from
+  a clean clone on a quiet machine for release 1.2's last commits.
 * The release run of release 1.2 (R52) rebuilt every signed-off GDS and passed
   both slices and every own check, but the sign-off runs of the tops of
   releases 1.0 and 1.1 were killed when memory ran out beside other top runs,
-  and were not run again. A whole ``make signoff`` was therefore not timed.
+  and were not run again. A second release run (R53) rebuilt every GDS to its
+  digest again and passed both slices and every own check, but its three top
+  sign-offs at five threads side by side filled the 47 GB, and two were
+  killed. ``make signoff`` now starts the tops one after another's busiest
+  phase (README, Build and test). No whole ``make signoff`` has yet given
+  SIGNOFF PASS at every level in one run, and none has been timed whole.
