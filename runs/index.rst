@@ -615,6 +615,28 @@ fast corner; area is the standard-cell area without the SRAMs.
      - not routed
      - 111,942 synthesized, 159,501 at global route
      - 22,104 without the slices
+   * - R55
+     - b5e9a07 (seven threads) and 504cc5c (fourteen), on R53's build
+     - ``bmu`` of release 1.1 (``signoff/bmu_eco.toml``)
+     - plain sign-off of the rebuilt layout: at seven threads stopped in DRC; at fourteen alone SIGNOFF PASS, 30 passed, 83 min, up to 31.4 GB
+     - as signed off
+     - as signed off
+     - as signed off
+     - not routed again
+     - 0
+     - as signed off
+     - not taken
+   * - R56
+     - 1714e30, a clean clone with an empty home
+     - CI
+     - ``.ci/run`` passed (rc 0) in 1,885 s on an otherwise idle machine
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not taken
+     - not taken
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -630,4 +652,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``,
 ``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``,
 ``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``,
-``R48-grade-top-closure.rst``, ``R53-release-run.rst``, ``R54-voq-trial.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, and R55 in that of R53.
+``R48-grade-top-closure.rst``, ``R53-release-run.rst``, ``R54-voq-trial.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, and R56 in the README's section Build and test.
