@@ -79,16 +79,17 @@ early-1ghz:
 # whole sign-off of every level of every release, with the project's own checks: release
 # 1.0, the ECO of release 1.1 on its routed top, and the 1 GHz grade. make -k signoff runs
 # every part and reports each failure. The plan fits the machine's 15 cores and 47 GB alone
-# (README, Build and test): the five layouts at eight threads, both slices' sign-offs at four
-# beside the three kinds of own checks, and the three tops' sign-offs at seven, started by
-# scripts/signoff_tops.sh so that no two of them are in their busiest phase at once.
-SIGNOFF_PARTS := 6
+# (README, Build and test): the five layouts at eight threads, both slices' sign-offs at
+# four beside the three kinds of own checks, and then the three tops' sign-offs one after
+# another at fourteen threads, since one top's run holds up to 31 GB at fourteen threads
+# and two at once do not fit at any count that keeps the cores busy.
+SIGNOFF_FIRST_PARTS := 5
 SIGNOFF_SLICE_CORES := 4
-SIGNOFF_TOP_CORES := 7
+SIGNOFF_TOP_CORES := 14
 part_start = @echo "PART $@ start $$(date -u +%FT%TZ)"
 part_end = @echo "PART $@ end $$(date -u +%FT%TZ)"
 
-.PHONY: layout eco-layout grade-layout signoff signoff-parts signoff-tops signoff-slice signoff-top signoff-eco \
+.PHONY: layout eco-layout grade-layout signoff signoff-first signoff-tops signoff-slice signoff-top signoff-eco \
   signoff-slice-1ghz signoff-1ghz signoff-top-run signoff-eco-run signoff-1ghz-run own-checks eco-own-checks \
   grade-own-checks handoff
 
@@ -115,14 +116,16 @@ grade-layout: eco-copies
 	$(MAKE) -f grade/grade.mk grade-src grade-layout
 	$(part_end)
 
+# the tops run even when a part before them failed, so that every failure is reported
 signoff:
-	$(MAKE) -j $(SIGNOFF_PARTS) signoff-parts
+	status=0; \
+	$(MAKE) -j $(SIGNOFF_FIRST_PARTS) signoff-first || status=1; \
+	$(MAKE) -j 1 signoff-tops || status=1; \
+	exit $$status
 
-signoff-parts: signoff-slice signoff-slice-1ghz own-checks eco-own-checks grade-own-checks signoff-tops
+signoff-first: signoff-slice signoff-slice-1ghz own-checks eco-own-checks grade-own-checks
 
-# the tops, once both slices have passed and every layout is made
-signoff-tops: signoff-slice signoff-slice-1ghz eco-layout grade-layout
-	scripts/signoff_tops.sh "$(SIGNOFF)" $(SIGNOFF_TOP_CORES)
+signoff-tops: signoff-top-run signoff-1ghz-run signoff-eco-run
 
 signoff-slice: layout
 	$(part_start)

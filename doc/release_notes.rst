@@ -257,6 +257,7 @@ Known weaknesses and limits
   and were not run again. A second release run (R53) rebuilt every GDS to its
   digest again and passed both slices and every own check, but its three top
   sign-offs at five threads side by side filled the 47 GB, and two were
-  killed. ``make signoff`` now starts the tops one after another's busiest
-  phase (README, Build and test). No whole ``make signoff`` has yet given
+  killed. ``make signoff`` now runs the tops one after another at fourteen
+  threads (README, Build and test), and release 1.1's top gave SIGNOFF PASS
+  alone that way in 83 minutes (R55). No whole ``make signoff`` has yet given
   SIGNOFF PASS at every level in one run, and none has been timed whole.

@@ -59,16 +59,24 @@ moments), so the run was not alone as it was meant to be. The figure of up to
 11 GB a top, taken from R52 at four threads, was too low: three tops do not fit
 beside each other even alone.
 
-A run of ``signoff/bmu_eco.toml`` at seven threads on the same build, beside
-the first synthesis and trial of release 2.0 at eight, held up to 22.6 GB
-(R55).
+Two runs of ``signoff/bmu_eco.toml`` on the same build then measured a top's
+run (R55). At seven threads, beside the first synthesis and trial of release
+2.0 at eight, it held up to 24.8 GB before its DRC and about 15 GB during it;
+its checks before DRC took about 50 minutes and its DRC about four windows a
+minute, and it was stopped with 181 of the 570 windows done. At fourteen
+threads and alone it gave::
+
+  SIGNOFF PASS bmu_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+in 5,002 s (83 min), holding up to 31.4 GB before its DRC and about 19.5 GB
+during it. Its DRC ran from about 32 to 66 minutes, nine windows a minute, and
+the constraint audits of the functional and BIST modes, one thread each, ran
+for 70 minutes and ended it. This signs release 1.1's top off again on the
+rebuilt layout (GDS 8c3f2ff9564a), in a plain run with no ``--record``.
 
 The fix is the plan of ``make signoff`` in the README's section Build and
-test: the layouts first, then the slices beside the own checks, and once both
-slices have passed the three tops at seven threads, each started by
-``scripts/signoff_tops.sh`` only once the top before it has reached its DRC
-(about 15 GB), so that no two tops are in their busiest phase at once and no
-more than two run. The run is to be made again, alone, at the start of a
+test: the layouts first, then the slices beside the own checks, and then the
+three tops one after another at fourteen threads, never two at once. The run is to be made again, alone, at the start of a
 session. Nothing of this run signs a level off; the GDS digests and the slices' verdicts agree
 with R52. The sign-off command found no locked files beside the clone, so its
 lock check was not applicable there (as in R52); the lock is compared on every
