@@ -278,7 +278,7 @@ those of ``bmu_tb``.
      - serious
      - The interface promised eight transfers a cycle whenever the ports' transfers reach each home at one a cycle on average. Uniform random traffic does so, and a cycle model gives 7.20 to 7.33 a cycle at depth 3, 7.39 to 7.48 at depth 4 and 7.66 to 7.78 at depth 8.
      - The interface states the exact condition (each port sends to the homes in turn, and every home's backlog plus its ripple fits 8 x 3) and gives the random figure as an estimate, with no guarantee.
-     - run ``contention``, its lowest window and ``alloc_per_cycle_random``, to be added with release 2.0's bench changes
+     - run ``contention``: twelve starts, its lowest windows and ``alloc_per_cycle_random`` (R54: the ninth start misses the release rate, in ``signoff/pending``)
    * - W-2
      - serious
      - T's area took a scan flip-flop at 0.30 um2 and every gate at 0.09 um2, where the kit's SDFHx1 is 0.3645 um2, its clock gate 0.262 um2 and the multiplexer cells AO22 and AO222 0.131 and 0.175 um2. It counted 10,000 cells for the response selection, which needs about 20,000: 64 slice and port pairs with oldest-for-port masks of 12 x 11 terms and 12-to-1 selects of 34 bits, 16-to-1 port selects and 8 x 28 modular 8-bit compares. T then stands at about 78% with the kit's cells and about 84% with the selection counted, not 74%.
@@ -288,27 +288,27 @@ those of ``bmu_tb``.
      - moderate
      - The specification trimmed a backlog by one for each refused transfer and had a fifth skipped issue cost one transfer. A refused port slips by one edge and lowers the next home in its sequence, so with the ports in step each entry above a full home costs about eight refusals, and the ``req`` buffer's margin of four skips is not renewed at full load. In a cycle model a home whose 24 entries are full with the ports in step, and whose slice holds one request stored since a stall, loses 32 transfers to four skips, 7,968 of 8,000 (6.37 G cells/s).
      - The specification states the cost of about eight refusals an entry and that the margin counts from the last drain. The bench prints each slice's stored requests at the window's start, and a directed case puts a home at the brink and forces ``k`` skips.
-     - run ``contention``: the stored requests at each window's start and the directed case of a home at the brink with ``k`` skipped issues, both to be added
+     - run ``contention``: the directed case of home 3 at the brink, judged from the ports (backlog from requests accepted less responses presented), which printed its figures in a separate build but is not reached in the whole run, which stops at its ninth start (R54)
    * - W-4
      - moderate
      - The depth was derived from a free random walk, a mean backlog of 14.9 after 400 random cycles, but the port registers throttle random traffic. In a cycle model at depth 3 the mean backlog after 400 random cycles is 5.8, 1% of homes stand above 17 and the largest is 22. Trimming ends by cycle 24, and the window takes 8,000 of 8,000 from all 100 starts at depths 1, 2 and 3. With six skips forced on the fullest home, 13 of 100 windows fail at depth 2 and 2 of 100 at depth 3.
      - The derivation keeps a short account of the throttled walk and the bound, and takes the depth from the margin against skipped issues and the ripple. ``QUEUE_DEPTH`` stays 3 for the first synthesis and the trial placement, and the directed skip case and T's density at the trial decide it. Depth 2 is the fallback.
-     - the directed case of W-3 at depths 2 and 3 and the after-random figures of run ``contention``, to be added; the trial placement
+     - the brink case above and the after-random figures of run ``contention`` (R54: not every start passes); the trial at global route (R54); depth 2 is not yet tried in the bench
    * - W-5
      - moderate
      - The interface said that a response waiting for a busy port holds none for another port. The ports share each slice's 12 entries: in a cycle model 12 older responses for one port fill slice 3's storage and drop its ready, and another port's request to slice 3 waits 16 cycles instead of 7.
      - Both documents say that no response waits behind another port's in a FIFO but that the storage is shared, and bound the stop at 96 cycles, the longest that a stored response waits.
-     - a directed case that fills one slice's storage with one port's responses and then sends another port's request to that slice, to be added
+     - run ``cases``: port 0 busy with fourteen older responses while slice 3 answers it, and port 1's request answered within 96 cycles; whether the storage reached its limit is no longer seen, since the bench reads only the ports
    * - W-6
      - moderate
      - The one-deep port register is a point of head-of-line blocking: a request for a full queue blocks the port's next request for another home, against the statement that a port is never held behind a waiting head.
      - Both documents say so, with the bound of 24 cycles in which the full queue's home takes requests.
-     - a directed case of a port register held for a full queue with the port's next request for another home, to be added
+     - run ``cases``: a full queue at home 5 for requests and for releases, with ready judged from the ports (exact where the pipeline fixes it, otherwise within its bound)
    * - W-7
      - moderate
      - The BIST drain waited for the request side alone, so up to 32 releases a home, three in each queue and one in each port register, could still go to a slice during the March run.
      - The release side reports its own idle once its ready is low and its port registers and queues are empty, and the sequencer waits for both sides. Accepted releases are applied before the run, and its closing reset still ends every lease. The interface keeps the dropped releases for releases 1.0 to 1.2.
-     - run ``bist`` with full release queues at the start, checking that no release reaches a slice during its run, to be added
+     - run ``bist`` with full release queues at the start, judged from BIST status, results, the interrupt and the first requests after the run; that no release reached a slice during the run is not seen from the ports
    * - W-8
      - moderate
      - The top's drop was estimated at about 1.4% by scaling the released 1.336% with the whole block's power. Scaled with the top's own power, from 20 to about 24 mW, it is about 1.60%, equal to the share.
@@ -328,14 +328,14 @@ those of ``bmu_tb``.
      - low
      - Back-to-back requests to one queue from one port get consecutive cells only when no other port sends to that queue. Requests that enter a home's queues at one edge have equal stamps, and the round robin can put another port's request between them.
      - Both documents add the condition.
-     - a directed case in which port 0 sends two requests to one queue on consecutive edges and port 1 one more with the second, to be added
+     - run ``cases``: four rounds of two ports meeting in one queue, the model accepting the other port's cell between
    * - W-12
      - low
      - The interface's section Requests that meet on one resource still gave round robin for several ports to one home and several slices to one port, and had no rows for a port register that waits while the port's next requests are refused, for one slice's storage shared by ports, or for stored and just-arrived responses.
      - The section says that it gives releases 1.0 to 1.2, and release 2.0's section has its own table of the changed and added rows.
-     - the directed cases of W-5, W-6 and W-11, to be added
+     - the cases of W-5, W-6 and W-11 in run ``cases``
    * - W-13
      - low
      - The specification did not say plainly to which tag FIFO entry a response in the top's input register is bound, and one passage popped the FIFO as a response enters the storage, which leaves out a response that goes straight to its port.
      - A response is bound to the head at the edge at which it leaves the input register, which is the oldest unanswered request because the slice answers in order, and that edge pops it, whether the response enters the storage or goes to its port.
-     - the response store model and its mutant of binding from the head; a bench case in which a response goes straight to its port while an older response of its slice to another port stays stored, to be added
+     - the response store model and its mutant of binding from the head; run ``cases``: two requests of ports 1 and 2 to one queue of slice 3, answered out of order, each with its own port and tag

@@ -13,6 +13,8 @@ foreach pair $::env(SCAN_FLOPS) {
 }
 
 # clock gates pass the clock in shift only with their test enable on scan_en
+# This is the released top's swap with that one test added. It stays a copy so that the
+# released tops' stages keep their inputs and rebuild to their signed-off GDS.
 set flops {}
 set others {}
 set gates 0
