@@ -1208,8 +1208,7 @@ module bmu_tb;
       $finish;
     endtask
 
-    // Releases spread over homes and banks are taken at eight a cycle. Requests may wait
-    // for the stash, so only releases are held to it.
+    // Requests and releases spread over homes and banks are each taken at eight a cycle.
     task steady_window(input int cycles, output realtime start_ns, output realtime end_ns);
       settings.window_cycles = 0;
       settings.window_requests = 0;
@@ -1237,9 +1236,9 @@ module bmu_tb;
       $display("window stalls: %0d requests and %0d releases held by ready, %0d release gaps",
                settings.window_request_stalls, settings.window_release_stalls,
                settings.window_release_gaps);
-      if (settings.window_release_stalls != 0) begin
-        bench_fail($sformatf("%0d releases held by ready in the steady window",
-                             settings.window_release_stalls));
+      if (settings.window_request_stalls != 0 || settings.window_release_stalls != 0) begin
+        bench_fail($sformatf("%0d requests and %0d releases held by ready in the steady window",
+                             settings.window_request_stalls, settings.window_release_stalls));
       end
     endtask
 
