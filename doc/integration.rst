@@ -236,7 +236,7 @@ together.
      - traffic runs on, and ``apb_ready``, ``apb_slverr``, ``apb_rdata`` and ``apb_irq`` read 0
    * - ``presetn`` rises
      -
-     - an access is served from the second ``pclk`` edge after the release
+     - the APB logic leaves reset at the third ``pclk`` edge, and an access whose setup phase is at or before it is decoded at the fourth, so an APB register answers it at the fifth
    * - BIST start
      -
      - the ports close within 2 ``clk`` cycles and reopen as after a core reset

@@ -349,9 +349,10 @@ APB reset alone
 
 * Traffic runs on. Allocation and release ports are not affected.
 * While the APB domain is in reset, ``apb_ready``, ``apb_slverr``,
-  ``apb_rdata`` and ``apb_irq`` are 0. An access that starts while the domain
-  is in reset waits, and is served normally once the synchronized reset ends,
-  two ``pclk`` edges after ``presetn`` rises.
+  ``apb_rdata`` and ``apb_irq`` are 0. The APB logic leaves reset at the third
+  ``pclk`` edge after ``presetn`` rises. An access whose setup phase is at or
+  before that edge waits and is decoded at the fourth edge, so an APB register
+  answers it at the fifth. Later accesses are served as usual.
 * The APB-domain registers return to their reset values. Core-side registers
   keep theirs, ``BIST_MEMORIES`` included, and a BIST run goes on to its end
   and gathers its results as without the reset.
@@ -380,8 +381,9 @@ Registers
 ---------
 
 Registers are 32 bits wide. Fields not listed read 0 and ignore writes. APB
-registers answer with no wait state. Core-side registers cross into the
-``clk`` domain and answer after a few ``pclk`` cycles, or at once with
+registers answer with no wait state, except to an access whose setup phase
+falls in an APB reset (section APB reset alone). Core-side registers cross
+into the ``clk`` domain and answer after a few ``pclk`` cycles, or at once with
 ``apb_slverr`` while ``STATUS.core_busy`` is 1. An access to any address not
 listed completes with ``apb_slverr`` and read data 0.
 
