@@ -360,14 +360,17 @@ APB reset alone
 An access in flight when either reset starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The access is abandoned on both sides of the clock crossing, and it is never
-replayed. For an access to a core-side register:
+An access in flight is never replayed. For an access to a core-side register:
 
-* if the core is reset, the access completes with ``apb_slverr`` within 4
-  ``pclk`` cycles of the assertion of ``rst_n``. A write may or may not have
+* if the core is reset, the access completes within 4 ``pclk`` cycles of the
+  assertion of ``rst_n``. It completes normally, with its read data, if the
+  core answered it at least one ``pclk`` cycle before taking the reset, and
+  with ``apb_slverr`` if the core took the reset before answering. An answer
+  within that last ``pclk`` cycle can give either. A write may or may not have
   taken effect before the reset, and the reset clears it anyway.
-* if the APB domain is reset, the access ends with the reset. A write may or
-  may not take effect in the core, and it takes effect at most once.
+* if the APB domain is reset, the access is abandoned on both sides of the
+  clock crossing and ends with the reset. A write may or may not take effect in
+  the core, and it takes effect at most once.
 
 Interrupt
 ---------
@@ -625,7 +628,7 @@ others (section Release 2.0).
    * - APB access during a core reset or sweep
      - APB registers are served; core-side registers answer ``apb_slverr`` at once
    * - APB access in flight at a reset of either side
-     - abandoned on both sides, never replayed
+     - never replayed; completes as in section An access in flight when either reset starts
 
 Release 2.0
 -----------
