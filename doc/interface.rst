@@ -225,8 +225,8 @@ and in its sustained rate (section Release 2.0).
   that order.
 * When requests of several ports to one home slice arrive in the same cycle,
   the order in which that slice takes them is free. Back-to-back requests to
-  one queue from one port are served in port order, so they get consecutive
-  cells.
+  one queue from one port are served in port order, and get consecutive cells
+  when no other port sends to that queue.
 * Responses to one port from different home slices may appear in any order
   relative to their requests. The tag identifies the request.
 * Without contention a response is presented 6 cycles after the edge that
@@ -600,7 +600,7 @@ others (section Release 2.0).
    * - Case
      - Outcome
    * - back-to-back requests to one queue from one port
-     - consecutive cells, in port order
+     - in port order; consecutive cells when no other port sends to that queue
    * - requests to one queue from several ports in one cycle
      - consecutive cells; which port gets which is free
    * - requests of several ports to one home slice in one cycle
@@ -664,9 +664,6 @@ Order and latency
   seventh rising edge. The specification's bound stays 9 cycles.
 * Requests of one port to queues of one home slice are served in port order,
   and their responses are presented at that port in the same order.
-  Back-to-back requests to one queue from one port get consecutive cells when
-  no other port sends to that queue. Otherwise another port's request can be
-  served between them.
 * Responses of one home slice to different ports may be presented in any
   order relative to each other. Every other rule of section Order and latency
   holds.
@@ -774,8 +771,6 @@ resource. The other rows hold as they stand.
 
    * - Case
      - Outcome in release 2.0
-   * - back-to-back requests to one queue from one port
-     - in port order; consecutive cells when no other port sends to that queue, otherwise another port's cells can come between them
    * - requests of several ports to one home slice
      - issued one a cycle, oldest first by the edge at which each entered its queue, round robin among equals
    * - a request in the port register for a full queue, and the port's next request to another home slice
