@@ -187,7 +187,7 @@ Response status
      - the queue's open-page entry had an uncorrectable error; the entry was cleared, nothing was carved
    * - 3
      - ``bad_request``
-     - the request asked for 0 copies; nothing was carved and the entry is unchanged
+     - the request asked for 0 copies; nothing was carved, and the entry is unchanged and is written back only when a single error in it was corrected
 
 For every status other than ``ok`` the page and cell fields are 0.
 
@@ -376,19 +376,21 @@ Interrupt
 ---------
 
 ``apb_irq`` is high while any bit of ``IRQ_STATUS`` is set with its enable in
-``IRQ_ENABLE`` set. Its sources are each slice's error events (uncorrectable
-ECC errors in any of its memories, and release errors) and the end of a BIST
-run.
+``IRQ_ENABLE`` set, and follows the two registers one ``pclk`` cycle later. Its
+sources are each slice's error events (uncorrectable ECC errors in any of its
+memories, and release errors) and the end of a BIST run.
 
 Registers
 ---------
 
-Registers are 32 bits wide. Fields not listed read 0 and ignore writes. APB
-registers answer with no wait state, except to an access whose setup phase
-falls in an APB reset (section APB reset alone). Core-side registers cross
-into the ``clk`` domain and answer after a few ``pclk`` cycles, or at once with
-``apb_slverr`` while ``STATUS.core_busy`` is 1. An access to any address not
-listed completes with ``apb_slverr`` and read data 0.
+Registers are 32 bits wide. Fields not listed read 0 and ignore writes. A write
+to a read-only register is ignored and completes without ``apb_slverr``, apart
+from a counter, which it clears. APB registers answer with no wait state,
+except to an access whose setup phase falls in an APB reset (section APB reset
+alone). Core-side registers cross into the ``clk`` domain and answer after a
+few ``pclk`` cycles, or at once with ``apb_slverr`` while ``STATUS.core_busy``
+is 1. An access to any address not listed completes with ``apb_slverr`` and
+read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +446,9 @@ listed completes with ``apb_slverr`` and read data 0.
      - see below
      - 15:0, for ``s`` 0 to 7 and ``r`` 0 to 15
 
+An event in the ``pclk`` cycle of a write that clears its ``IRQ_STATUS`` bit
+sets the bit again.
+
 Slice registers
 ~~~~~~~~~~~~~~~
 
@@ -485,7 +490,7 @@ Slice registers
    * - 7
      - ``RING_COUNT``
      - RO
-     - pages held by the slice's free ring, 0 to 2,048
+     - pages held by the slice's free ring, its write-combining and read-ahead buffers included, 0 to 2,048
    * - 8
      - ``INJECT``
      - RW
@@ -499,24 +504,34 @@ Slice registers
      - RO
      - pages in the slice's stash, 0 to 8
 
+Registers 11 to 15 read 0 and ignore writes.
+
 Counters are 16 bits and stop at 0xFFFF. A write of any value to a counter
-clears it. Counters never clear on a read, so a read that is abandoned by a
-reset loses no count.
+clears it. An error that a counter would count at the ``clk`` edge at which a
+write clears it is not counted. Counters never clear on a read, so a read that
+is abandoned by a reset loses no count.
 
 Error injection
 ~~~~~~~~~~~~~~~
 
 A write of a nonzero kind to ``INJECT`` arms it. The next write of that kind of
 memory in that slice, whichever unit makes it, flips bit 0 of the stored
-codeword, and bit 1 as well when bit 2 is set. ``INJECT`` then reads 0. For the
-ring, the flipped bits are in the first of the four indices of the written
-word. An armed injection also flips bit 0 of the first BIST write to a memory
-of its kind, so that a BIST run reports that memory as failed.
+codeword, and bit 1 as well when bit 2 is set. When several memories of that
+kind are written in one cycle, only the lowest-numbered one takes the flip.
+``INJECT`` then reads 0. For the ring, the flipped bits are in the first of the
+four indices of the written word. An armed injection also flips bit 0 of the
+first BIST write to a memory of its kind, so that a BIST run reports that
+memory as failed. A batch writes several memories at once, so an injection
+still armed when the run begins is reported on memory 0, 8 or 10 (numbered as
+in ``BIST_RESULT``).
 
 The outcome when the word is read again. A bank keeps the word of the page it
 updated last in a register and updates that page again from the register, so
 a page-state word is read from its SRAM again only after an update of another
-page of the same bank (same local page bits 2 to 0) has come in between.
+page of the same bank (same local page bits 2 to 0) has come in between. The
+open-page entry that a request writes is taken from a bypass, without a read of
+the stored word, by a request to the same queue that the slice issues one or
+two cycles later.
 
 .. list-table::
    :header-rows: 1
