@@ -306,8 +306,10 @@ counts them in ``ERR_RELEASE``:
   release comes after the close update it is dropped and counted. If it came
   before, the close update finds it and counts it, and the page stays out of
   circulation: every later release of the page is dropped and counted too;
-* more releases than copies: each release that takes the count below zero
-  after the close update is counted, and the page stays out of circulation.
+* more releases than copies: a close update that leaves the count below zero
+  is counted once, each release after it that takes the count below zero is
+  counted, and the page stays out of circulation, however many such releases
+  arrive.
 
 A page out of circulation comes back with the sweep after the next core reset
 or BIST run.

@@ -66,7 +66,11 @@ empty word (all zero) and the page goes to the ring. A closed word with a
 negative count is a release error, and the page stays out of circulation.
 
 The count needs 10 bits: at most 16 x 31 = 496 copies can be released before
-the close update arrives, and the close update adds at most 496.
+the close update arrives, and the close update adds at most 496. Surplus
+releases from a faulty egress have no bound, so a release that finds the count
+at its floor of -512 leaves it there. The count then never wraps to a positive
+value that would bring the page back, before or after the close update, and
+every release that leaves a closed word's count negative is counted.
 
 Error handling
 ~~~~~~~~~~~~~~
