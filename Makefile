@@ -13,22 +13,22 @@ SIGNOFF_OUT := build/signoff
 # checks of every landing
 ci: function mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
 
-# RTL, bench, coverage and mutants, judged by the sign-off command: release 1.1's patched
-# copy in full, and the lock and design of release 1.0, whose other function checks ran at
-# its release
+# RTL, bench, coverage and mutants, judged by the sign-off command: release 1.3's patched
+# copy in full, and the lock and design of releases 1.0 and 1.1, whose other function
+# checks ran at their releases
 function:
 	$(SIGNOFF) run signoff/bmu.toml --only lock,design --out $(SIGNOFF_OUT)/function-release -j $(SIGNOFF_CORES)
-	$(MAKE) -f eco/eco.mk eco-src
-	$(SIGNOFF) run signoff/bmu_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
+	$(MAKE) -f eco/count.mk count-src
+	$(SIGNOFF) run signoff/bmu_eco.toml --only lock,design --out $(SIGNOFF_OUT)/function-eco -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bmu_count.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
 	$(MAKE) function-1ghz
 
-# the 1 GHz grade's sources are release 1.1's with the grade's bench patch, and its bench
-# runs at 1.0 ns; the slice's configuration runs the same bench, so CI runs it once, and
-# the grade's coverage and mutants run in its whole sign-off
+# the 1 GHz grade's sources of release 1.3 are the 800 MHz ones with the grade's bench patch,
+# and its bench runs at 1.0 ns; the slice's configuration runs the same bench, so CI runs it
+# once, and the grade's coverage and mutants run in its whole sign-off
 function-1ghz:
-	$(MAKE) -f grade/grade.mk grade-copies
-	$(SIGNOFF) run signoff/bmu_slice_1ghz.toml --only lock,design --out $(SIGNOFF_OUT)/function-slice-1ghz -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/bmu_1ghz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-1ghz -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bmu_slice_1ghz_count.toml --only lock,design --out $(SIGNOFF_OUT)/function-slice-1ghz -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bmu_1ghz_count.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-1ghz -j $(SIGNOFF_CORES)
 
 # bench runs of our own, in Verilator and in the event-driven simulator, the test-mode
 # bench, and the failure tests of the SRAM batch check and the test-mode bench
@@ -76,13 +76,14 @@ early-1ghz:
 	$(MAKE) -f grade/grade.mk grade-top-synth
 	$(SIGNOFF) run signoff/bmu_1ghz.toml --early build/1ghz/bmu/synth/bmu.v --out $(SIGNOFF_OUT)/early-bmu_1ghz -j $(SIGNOFF_CORES)
 
-# whole sign-off of every level of every release, with the project's own checks: release
-# 1.0, the ECO of release 1.1 on its routed top, and the 1 GHz grade. make -k signoff runs
-# every part and reports each failure. The plan fits the machine's 15 cores and 47 GB alone
-# (README, Build and test): the five layouts at eight threads, both slices' sign-offs at
-# four beside the three kinds of own checks, and then the three tops' sign-offs one after
-# another at fourteen threads, since one top's run holds up to 31 GB at fourteen threads
-# and two at once do not fit at any count that keeps the cores busy.
+# whole sign-off of every level of release 1.3 in both grades, with the project's own
+# checks: make -k signoff runs every part and reports each failure. The plan fits the
+# machine's 15 cores and 47 GB alone (README, Build and test): the layouts at eight threads,
+# both slices' sign-offs at four beside the own checks, and then the two tops' sign-offs one
+# after the other at fourteen threads, since one top's run holds up to 31 GB at fourteen
+# threads and two at once do not fit at any count that keeps the cores busy. make -k
+# signoff-releases does the same for releases 1.0, 1.1 and 1.2, whose layouts release 1.3
+# starts from.
 SIGNOFF_FIRST_PARTS := 5
 SIGNOFF_SLICE_CORES := 4
 SIGNOFF_TOP_CORES := 14
@@ -116,8 +117,56 @@ grade-layout: eco-copies
 	$(MAKE) -f grade/grade.mk grade-src grade-layout
 	$(part_end)
 
+# release 1.3: the slice ECO of each grade on its released slice, and the released tops
+# streamed with the new slices
+.PHONY: count-layout count-own-checks signoff-count-first signoff-count-tops signoff-slice-count \
+  signoff-slice-1ghz-count signoff-count-run signoff-1ghz-count-run signoff-releases
+
+count-layout: layout eco-copies
+	$(part_start)
+	$(MAKE) -f eco/count.mk count-layout
+	$(part_end)
+
 # the tops run even when a part before them failed, so that every failure is reported
 signoff:
+	status=0; \
+	$(MAKE) -j $(SIGNOFF_FIRST_PARTS) signoff-count-first || status=1; \
+	$(MAKE) -j 1 signoff-count-tops || status=1; \
+	exit $$status
+
+signoff-count-first: signoff-slice-count signoff-slice-1ghz-count count-own-checks
+
+signoff-count-tops: signoff-count-run signoff-1ghz-count-run
+
+signoff-slice-count: count-layout
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu_slice_count.toml -j $(SIGNOFF_SLICE_CORES)
+	$(part_end)
+
+signoff-slice-1ghz-count: count-layout
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu_slice_1ghz_count.toml -j $(SIGNOFF_SLICE_CORES)
+	$(part_end)
+
+signoff-count-run:
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu_count.toml -j $(SIGNOFF_TOP_CORES)
+	$(part_end)
+
+signoff-1ghz-count-run:
+	$(part_start)
+	$(SIGNOFF) run signoff/bmu_1ghz_count.toml -j $(SIGNOFF_TOP_CORES)
+	$(part_end)
+
+# the own checks of release 1.3 at both grades; the layouts' thread count is part of their
+# stages' inputs, so the checks run on the layouts as count-layout made them
+count-own-checks: count-layout
+	$(part_start)
+	$(MAKE) -f eco/count_checks.mk count-own-checks count-own-checks-1ghz
+	$(part_end)
+
+# releases 1.0, 1.1 and 1.2 as they were signed off
+signoff-releases:
 	status=0; \
 	$(MAKE) -j $(SIGNOFF_FIRST_PARTS) signoff-first || status=1; \
 	$(MAKE) -j 1 signoff-tops || status=1; \
@@ -201,42 +250,47 @@ pictures: eco-layout
 	$(MAKE) -f grade/grade.mk grade-top-final-picture
 	cp build/1ghz/bmu/final/small/bmu.png doc/images/bmu_1ghz.png
 
-# hand-off views of release 1.1 (the released slice and the top of the ECO) and, in
-# build/handoff/1ghz, of the 1 GHz grade, each with the chain definitions and the BIST
-# results of its own checks, which pass only after the shift simulations have read the
-# chain files
+# hand-off views of release 1.3: in build/handoff the 800 MHz grade (the slice of the ECO
+# and release 1.1's top) and in build/handoff/1ghz the 1 GHz grade, each with its chain
+# definitions and the BIST results of its own checks, which pass only after the shift
+# simulations have read the chain files; the tops' timing views are written again with the
+# new slice's views, and the tops' cells, wires and constraints are the released ones
 HANDOFF := build/handoff
-ECO_TOP_BUILD := build/eco/bmu
 GRADE_HANDOFF := $(HANDOFF)/1ghz
-GRADE_SLICE := build/1ghz/bmu_slice
+COUNT := build/count
+COUNT_SLICE := $(COUNT)/bmu_slice
+COUNT_CHECKS := $(COUNT)/checks
+ECO_TOP_BUILD := build/eco/bmu
+GRADE_COUNT_SLICE := $(COUNT)/1ghz/bmu_slice
+GRADE_COUNT_CHECKS := $(COUNT)/1ghz/checks
 GRADE_TOP := build/1ghz/bmu
-GRADE_CHECKS := build/1ghz/checks
+SLICE_VIEW_FILES := bmu_slice.lef bmu_slice_slow.lib bmu_slice_fast.lib bmu_slice_typical.lib
+HANDOFF_MODES := func bist shift capture
 
-handoff: eco-own-checks grade-own-checks
-	$(MAKE) -f flow/flow.mk slice-handoff-sdc-check
-	$(MAKE) -f eco/eco.mk eco-views
+handoff: count-own-checks
+	$(MAKE) -f eco/count.mk count-views
+	$(MAKE) -f eco/eco.mk eco-views eco-handoff-sdc-check
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp build/bmu_slice/final.gds $(HANDOFF)/bmu_slice.gds
-	cp build/bmu_slice/final.v $(HANDOFF)/bmu_slice.v
-	cp build/bmu_slice/final.spef $(HANDOFF)/bmu_slice.spef
-	cp build/bmu_slice/views/bmu_slice.lef build/bmu_slice/views/bmu_slice_slow.lib build/bmu_slice/views/bmu_slice_fast.lib build/bmu_slice/views/bmu_slice_typical.lib $(HANDOFF)/
-	cp $(foreach mode,func bist shift capture,build/bmu_slice/handoff/bmu_slice_$(mode).sdc $(ECO_TOP_BUILD)/handoff/bmu_$(mode).sdc) $(HANDOFF)/
-	cp $(ECO_TOP_BUILD)/final/bmu.gds $(ECO_TOP_BUILD)/final/bmu.v $(ECO_TOP_BUILD)/final/bmu.spef $(HANDOFF)/
-	cp $(ECO_TOP_BUILD)/views/bmu.lef $(ECO_TOP_BUILD)/views/bmu_slow.lib $(ECO_TOP_BUILD)/views/bmu_fast.lib $(HANDOFF)/
-	cp build/eco/scan/bmu_slice_scan_chains.txt build/eco/scan/bmu_scan_chains.txt $(HANDOFF)/
-	cp build/eco/sim/bist_results.txt $(HANDOFF)/bist_results.txt
-	ls $(HANDOFF) | wc -l
-	mkdir -p $(GRADE_HANDOFF)
-	cp $(GRADE_SLICE)/final.gds $(GRADE_HANDOFF)/bmu_slice.gds
-	cp $(GRADE_SLICE)/final.v $(GRADE_HANDOFF)/bmu_slice.v
-	cp $(GRADE_SLICE)/final.spef $(GRADE_HANDOFF)/bmu_slice.spef
-	cp $(foreach view,bmu_slice.lef bmu_slice_slow.lib bmu_slice_fast.lib bmu_slice_typical.lib,$(GRADE_SLICE)/views/$(view)) $(GRADE_HANDOFF)/
-	cp $(foreach mode,func bist shift capture,$(GRADE_CHECKS)/handoff/bmu_slice/bmu_slice_$(mode).sdc $(GRADE_CHECKS)/handoff/bmu/bmu_$(mode).sdc) $(GRADE_HANDOFF)/
-	cp $(GRADE_TOP)/final/bmu.gds $(GRADE_TOP)/final/bmu.v $(GRADE_TOP)/final/bmu.spef $(GRADE_HANDOFF)/
-	cp $(GRADE_TOP)/views/bmu.lef $(GRADE_TOP)/views/bmu_slow.lib $(GRADE_TOP)/views/bmu_fast.lib $(GRADE_HANDOFF)/
-	cp $(GRADE_CHECKS)/scan/bmu_slice_scan_chains.txt $(GRADE_CHECKS)/scan/bmu_scan_chains.txt $(GRADE_HANDOFF)/
-	cp $(GRADE_CHECKS)/sim/bist_results.txt $(GRADE_HANDOFF)/bist_results.txt
+	mkdir -p $(HANDOFF) $(GRADE_HANDOFF)
+	cp $(COUNT_SLICE)/final.gds $(HANDOFF)/bmu_slice.gds
+	cp $(COUNT_SLICE)/final.v $(HANDOFF)/bmu_slice.v
+	cp $(COUNT_SLICE)/final.spef $(HANDOFF)/bmu_slice.spef
+	cp $(addprefix $(COUNT_SLICE)/views/,$(SLICE_VIEW_FILES)) $(HANDOFF)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(COUNT_CHECKS)/handoff/bmu_slice/bmu_slice_$(mode).sdc $(ECO_TOP_BUILD)/handoff/bmu_$(mode).sdc) $(HANDOFF)/
+	cp $(COUNT)/bmu/bmu.gds $(ECO_TOP_BUILD)/final/bmu.v $(ECO_TOP_BUILD)/final/bmu.spef $(HANDOFF)/
+	cp $(ECO_TOP_BUILD)/views/bmu.lef $(COUNT)/bmu/views/bmu_slow.lib $(COUNT)/bmu/views/bmu_fast.lib $(HANDOFF)/
+	cp $(COUNT_CHECKS)/top/scan/bmu_slice_scan_chains.txt $(COUNT_CHECKS)/top/scan/bmu_scan_chains.txt $(HANDOFF)/
+	cp $(COUNT_CHECKS)/top/sim/bist_results.txt $(HANDOFF)/bist_results.txt
+	cp $(GRADE_COUNT_SLICE)/final.gds $(GRADE_HANDOFF)/bmu_slice.gds
+	cp $(GRADE_COUNT_SLICE)/final.v $(GRADE_HANDOFF)/bmu_slice.v
+	cp $(GRADE_COUNT_SLICE)/final.spef $(GRADE_HANDOFF)/bmu_slice.spef
+	cp $(addprefix $(GRADE_COUNT_SLICE)/views/,$(SLICE_VIEW_FILES)) $(GRADE_HANDOFF)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(GRADE_COUNT_CHECKS)/handoff/bmu_slice/bmu_slice_$(mode).sdc $(GRADE_COUNT_CHECKS)/handoff/bmu/bmu_$(mode).sdc) $(GRADE_HANDOFF)/
+	cp $(COUNT)/1ghz/bmu/bmu.gds $(GRADE_TOP)/final/bmu.v $(GRADE_TOP)/final/bmu.spef $(GRADE_HANDOFF)/
+	cp $(GRADE_TOP)/views/bmu.lef $(COUNT)/1ghz/bmu/views/bmu_slow.lib $(COUNT)/1ghz/bmu/views/bmu_fast.lib $(GRADE_HANDOFF)/
+	cp $(GRADE_COUNT_CHECKS)/scan/bmu_slice_scan_chains.txt $(GRADE_COUNT_CHECKS)/scan/bmu_scan_chains.txt $(GRADE_HANDOFF)/
+	cp $(GRADE_COUNT_CHECKS)/sim/bist_results.txt $(GRADE_HANDOFF)/bist_results.txt
+	find $(HANDOFF) -maxdepth 1 -type f | wc -l
 	ls $(GRADE_HANDOFF) | wc -l
 
 # hand-off constraints of both levels in every mode, read back against the project's own

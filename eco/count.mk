@@ -14,7 +14,7 @@ COUNT_GRADE_SLICE := $(COUNT_BUILD)/1ghz/bmu_slice
 COUNT_SLICE_RTL = $(COUNT_SRC)/rtl/bmu_pkg.sv $(filter-out $(COUNT_SRC)/rtl/bmu_pkg.sv $(COUNT_SRC)/rtl/bmu.sv \
   $(COUNT_SRC)/rtl/bmu_clock_mux.sv $(COUNT_SRC)/rtl/bmu_top%,$(sort $(wildcard $(COUNT_SRC)/rtl/*.sv)))
 
-.PHONY: count-src count-copies count-slice count-slice-1ghz count-layout
+.PHONY: count-src count-copies count-slice count-slice-1ghz count-layout count-views
 
 # sources
 # the patches apply after release 1.1's, and the grade's bench patch after the cases
@@ -62,3 +62,11 @@ count-layout: count-slice count-slice-1ghz
 	  SLICE_VIEWS=$(COUNT_SLICE)/views SLICE_GDS=$(COUNT_SLICE)/final.gds count-top-gds
 	$(MAKE) -f eco/count_top.mk COUNT_TOP=$(COUNT_BUILD)/1ghz/bmu COUNT_TOP_DEF=$(GRADE_TOP)/final/bmu.def \
 	  SLICE_VIEWS=$(COUNT_GRADE_SLICE)/views SLICE_GDS=$(COUNT_GRADE_SLICE)/final.gds count-top-gds
+
+# timing views of both tops with the new slices, for the hand-off
+COUNT_TOP_VIEWS = $(MAKE) -f eco/count_top.mk TOP_BUILD=$(1) TOP_VIEWS=$(2)/views STAMPS=$(2)/stamps \
+  SLICE_VIEWS=$(3)/views -o $(1)/final/bmu.def -o $(1)/final/bmu.odb -o $(1)/final/bmu.spef count-top-views
+
+count-views: count-layout
+	$(call COUNT_TOP_VIEWS,build/eco/bmu,$(COUNT_BUILD)/bmu,$(COUNT_SLICE))
+	$(call COUNT_TOP_VIEWS,$(GRADE_TOP),$(COUNT_BUILD)/1ghz/bmu,$(COUNT_GRADE_SLICE)) $(filter-out TOP_BUILD=% SLICE_VIEWS=%,$(TOP_SETTINGS))

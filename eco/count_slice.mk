@@ -62,7 +62,9 @@ $(B)/count_route.odb: $(STAMPS)/count_route.sha
 	cp $@ $(B)/9_route.odb
 
 # the released stages from the routed database on, with the released chains, which the
-# edits leave as they were
+# edits leave as they were, and the released placement, which the own checks read as the
+# slice's placement
 count-slice: count-route
 	cmp -s $(RELEASED)/scan_chains.txt $(B)/scan_chains.txt || cp $(RELEASED)/scan_chains.txt $(B)/scan_chains.txt
+	cmp -s $(RELEASED)/placed.def $(B)/placed.def || cp $(RELEASED)/placed.def $(B)/placed.def
 	$(MAKE) -f flow/flow.mk -o $(B)/9_route.odb -o $(B)/scan_chains.txt slice-final slice-gds slice-views slice-equiv-final

@@ -15,3 +15,8 @@ $(COUNT_TOP)/bmu.gds: $(COUNT_TOP)/stamps/gds.sha
 	  --gds $(CELL_GDS) $(SLICE_GDS) --out $@ > $(COUNT_TOP)/gds.log 2>&1 \
 	  || { tail -20 $(COUNT_TOP)/gds.log; exit 1; }
 	cat $(COUNT_TOP)/gds.log
+
+# timing views of the released top with the new slice's views, for the hand-off; the
+# layout is named old to make, so that the top flow never rebuilds it
+.PHONY: count-top-views
+count-top-views: $(TOP_VIEWS)/bmu_slow.lib $(TOP_VIEWS)/bmu_fast.lib

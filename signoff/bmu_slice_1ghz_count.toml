@@ -95,8 +95,9 @@ model = ["sim/macros/fakeram_256x64.v", "sim/macros/bmu_sram_batch.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v", "sim/macros/bmu_sram_batch.sv"]
 
-# mutants of the bank, which the patch changes; the other units' mutants are judged by
-# the configuration of the release whose RTL they share
+# mutants of the bank, which the patch changes, and of the top module, which the command
+# does not let a configuration keep; the other units' mutants are judged by the
+# configuration of the release whose RTL they share
 [[mutants.keep]]
 module = "bmu_sync"
 reason = "unchanged by the release 1.3 patch"
@@ -167,8 +168,4 @@ reason = "unchanged by the release 1.3 patch"
 
 [[mutants.keep]]
 module = "bmu_slice_sweep"
-reason = "unchanged by the release 1.3 patch"
-
-[[mutants.keep]]
-module = "bmu_slice"
 reason = "unchanged by the release 1.3 patch"
