@@ -95,9 +95,10 @@ model = ["sim/macros/fakeram_256x64.v", "sim/macros/bmu_sram_batch.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v", "sim/macros/bmu_sram_batch.sv"]
 
-# mutants of the bank, which the patch changes, and of the top module, which the command
-# does not let a configuration keep; the other units' mutants are judged by the
-# configuration of the release whose RTL they share
+# mutants of the bank, which the patch changes, and of the slice's own module and the units
+# that it joins by unpacked array ports, which the command's mutant build can keep only
+# together with the slice; the other units' mutants are judged by the configuration of the
+# release whose RTL they share
 [[mutants.keep]]
 module = "bmu_sync"
 reason = "unchanged by the release 1.3 patch"
@@ -143,29 +144,9 @@ module = "bmu_rf_128x64"
 reason = "unchanged by the release 1.3 patch"
 
 [[mutants.keep]]
-module = "bmu_slice_bist"
-reason = "unchanged by the release 1.3 patch"
-
-[[mutants.keep]]
 module = "bmu_slice_counter"
 reason = "unchanged by the release 1.3 patch"
 
 [[mutants.keep]]
-module = "bmu_slice_pages"
-reason = "unchanged by the release 1.3 patch"
-
-[[mutants.keep]]
 module = "bmu_slice_registers"
-reason = "unchanged by the release 1.3 patch"
-
-[[mutants.keep]]
-module = "bmu_slice_request"
-reason = "unchanged by the release 1.3 patch"
-
-[[mutants.keep]]
-module = "bmu_slice_ring"
-reason = "unchanged by the release 1.3 patch"
-
-[[mutants.keep]]
-module = "bmu_slice_sweep"
 reason = "unchanged by the release 1.3 patch"
