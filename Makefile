@@ -8,10 +8,10 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci function function-1ghz early-slice-1ghz early-1ghz bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test model early early-slice early-top signoff \
   slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views top-synth top-place \
-  mutant-equiv mutant-equiv-test early-eco
+  mutant-equiv mutant-equiv-test early-eco checks checks-test
 
 # checks of every landing
-ci: function mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
+ci: function checks checks-test mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
 
 # RTL, bench, coverage and mutants, judged by the sign-off command: release 1.1's patched
 # copy in full, and the lock and design of release 1.0, whose other function checks ran at
@@ -29,6 +29,13 @@ function-1ghz:
 	$(MAKE) -f grade/grade.mk grade-copies
 	$(SIGNOFF) run signoff/bmu_slice_1ghz.toml --only lock,design --out $(SIGNOFF_OUT)/function-slice-1ghz -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/bmu_1ghz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-1ghz -j $(SIGNOFF_CORES)
+
+# the RTL's internal checks, bound into the bench of release 1.1's copies, and their failure
+# test; tests/checks/checks.mk gives the other releases' runs
+CHECKS_RELEASE := bmu_eco
+
+checks checks-test:
+	$(MAKE) -f tests/checks/checks.mk $@-$(CHECKS_RELEASE)
 
 # bench runs of our own, in Verilator and in the event-driven simulator, the test-mode
 # bench, and the failure tests of the SRAM batch check and the test-mode bench
@@ -173,6 +180,7 @@ own-checks: layout
 	  shift-skew shift-skew-test cell-counts
 	$(MAKE) batch-power batch-power-test
 	$(MAKE) handoff-sdc-check handoff-sdc-check-test
+	$(MAKE) -f tests/checks/checks.mk checks-bmu
 	$(part_end)
 
 # the same checks of the top on the ECO's layout of release 1.1, with the released slice,
@@ -181,12 +189,14 @@ eco-own-checks: eco-layout
 	$(part_start)
 	$(MAKE) -f flow/analysis.mk ir-shift-slice ir-bist-slice
 	$(MAKE) -f eco/checks.mk eco-own-checks
+	$(MAKE) -f tests/checks/checks.mk checks-bmu_eco
 	$(part_end)
 
 # the same checks on both levels of the 1 GHz grade
 grade-own-checks: grade-layout
 	$(part_start)
 	$(MAKE) -f grade/checks.mk grade-own-checks
+	$(MAKE) -f tests/checks/checks.mk checks-bmu_1ghz
 	$(part_end)
 
 # pictures of both routed levels for the documents, the top's of release 1.1, and the

@@ -69,3 +69,8 @@ voq-synth: voq-src voq-slice
 # the trial: placement and global route, judged before detailed routing
 voq-trial: voq-synth
 	$(MAKE) -f flow/top.mk $(VOQ_TOP_SETTINGS) top-global-route
+
+# the RTL's internal checks that apply to release 2.0, bound into its bench
+.PHONY: voq-checks
+voq-checks:
+	$(MAKE) -f tests/checks/checks.mk checks-bmu_voq
