@@ -133,8 +133,15 @@ The bound build with random initial values passed ``workload``,
 ``core_reset`` and ``random`` from three random starts and ``workload`` and
 ``core_reset`` from all ones, with no check fired.
 
+Release 1.3 has no source target on this branch. Its sources were made by
+hand under ``build/`` as release 1.3's source target makes them (release
+1.1's copies with ``eco/count.patch``, the bench patch of 053d2d3 and, at
+1 GHz, the grade's bench patch) and run through the same rules with
+``CHECKS_NAME`` set to ``bmu_count`` and ``bmu_1ghz_count``. All twelve runs
+passed at each grade (61 s and 59 s), and the failure test failed on the same
+message at the same cycle (43 s).
+
 Not run: the checks bind RTL module names and do not run on netlists, in the
 event-driven simulator, or in the sign-off command's coverage and mutants.
 The port buffer's pop while empty and the bank's hit check were not seen to
-fire alone. Release 1.3 has no source target yet and was not run. ``make ci``
-and ``make signoff`` were not run whole.
+fire alone. ``make ci`` and ``make signoff`` were not run whole.
