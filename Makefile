@@ -30,9 +30,9 @@ function-1ghz:
 	$(SIGNOFF) run signoff/bmu_slice_1ghz_count.toml --only lock,design --out $(SIGNOFF_OUT)/function-slice-1ghz -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/bmu_1ghz_count.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-1ghz -j $(SIGNOFF_CORES)
 
-# the RTL's internal checks, bound into the bench of release 1.1's copies, and their failure
+# the RTL's internal checks, bound into the bench of release 1.3's copies, and their failure
 # test; tests/checks/checks.mk gives the other releases' runs
-CHECKS_RELEASE := bmu_eco
+CHECKS_RELEASE := bmu_count
 
 checks checks-test:
 	$(MAKE) -f tests/checks/checks.mk $@-$(CHECKS_RELEASE)
@@ -170,6 +170,7 @@ signoff-1ghz-count-run:
 count-own-checks: count-layout
 	$(part_start)
 	$(MAKE) -f eco/count_checks.mk count-own-checks count-own-checks-1ghz
+	$(MAKE) -f tests/checks/checks.mk checks-bmu_count checks-bmu_1ghz_count
 	$(part_end)
 
 # releases 1.0, 1.1 and 1.2 as they were signed off

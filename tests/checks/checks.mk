@@ -29,6 +29,8 @@ endef
 $(eval $(call checks_release,bmu,.,1.25))
 $(eval $(call checks_release,bmu_eco,build/eco/src,1.25,-f eco/eco.mk eco-src))
 $(eval $(call checks_release,bmu_1ghz,build/1ghz/src,1.0,-f grade/grade.mk grade-src))
+$(eval $(call checks_release,bmu_count,build/count/src,1.25,-f eco/count.mk count-src))
+$(eval $(call checks_release,bmu_1ghz_count,build/count/1ghz/src,1.0,-f eco/count.mk count-src))
 $(eval $(call checks_release,bmu_voq,build/voq/src,1.25,-f voq/voq.mk voq-src,$(CHECKS_VOQ)))
 
 # one release's build and runs, with the variables set by its line above
