@@ -100,10 +100,6 @@ model = ["sim/macros/fakeregfile_128x64.v", "sim/macros/bmu_sram_batch.sv"]
 # together with the slice; the other units' mutants are judged by the configuration of the
 # release whose RTL they share
 [[mutants.keep]]
-module = "bmu_sync"
-reason = "unchanged by the release 1.3 patch"
-
-[[mutants.keep]]
 module = "bmu_icg"
 reason = "unchanged by the release 1.3 patch"
 
@@ -141,10 +137,6 @@ reason = "unchanged by the release 1.3 patch"
 
 [[mutants.keep]]
 module = "bmu_rf_128x64"
-reason = "unchanged by the release 1.3 patch"
-
-[[mutants.keep]]
-module = "bmu_slice_counter"
 reason = "unchanged by the release 1.3 patch"
 
 [[mutants.keep]]

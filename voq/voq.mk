@@ -1,20 +1,20 @@
 # make -f voq/voq.mk TARGET, from the repository's root
-# release 2.0, the queued crossbar: release 1.1's patched RTL with the modules of voq/rtl
-# laid over it, and release 1.1's patched bench with the bench patch of release 2.0
+# release 2.0, the queued crossbar: release 1.3's patched RTL with the modules of voq/rtl
+# laid over it, and release 1.3's patched bench with the bench patch of release 2.0
 
 VERILATOR ?= verilator
 
 VOQ_BUILD := build/voq
 VOQ_SRC := $(VOQ_BUILD)/src
-ECO_SRC := build/eco/src
+RELEASE_SRC := build/count/src
 VOQ_DESIGN := voq/bmu.json
 
 .PHONY: voq-src voq-copies voq-lint FORCE
 
 # sources
-# release 1.1's copies first, then the layers of release 2.0
+# release 1.3's copies first, then the layers of release 2.0
 voq-src:
-	$(MAKE) -f eco/eco.mk eco-src
+	$(MAKE) -f eco/count.mk count-src
 	$(MAKE) -f voq/voq.mk voq-copies
 
 voq-copies: $(VOQ_SRC)/rtl.stamp $(VOQ_SRC)/tb.stamp
@@ -27,10 +27,10 @@ VOQ_LAYER_tb = $(if $(wildcard voq/tb.patch),cd $(VOQ_SRC)/new-tb && patch -p1 -
 
 define voq_copy
 $(VOQ_SRC)/$(1).stamp: FORCE
-	test -f $(ECO_SRC)/$(1).stamp
+	test -f $(RELEASE_SRC)/$(1).stamp
 	rm -rf $(VOQ_SRC)/new-$(1)
 	mkdir -p $(VOQ_SRC)/new-$(1)
-	cp -r $(ECO_SRC)/$(1) $(VOQ_SRC)/new-$(1)/
+	cp -r $(RELEASE_SRC)/$(1) $(VOQ_SRC)/new-$(1)/
 	$(VOQ_LAYER_$(1))
 	if diff -r -q $(VOQ_SRC)/new-$(1)/$(1) $(VOQ_SRC)/$(1) > /dev/null 2>&1; then \
 	  rm -rf $(VOQ_SRC)/new-$(1); test -f $$@ || touch $$@; \
