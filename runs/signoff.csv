@@ -89,3 +89,37 @@ bmu_slice_1ghz,setup_slack_ns,0.035355
 bmu_slice_1ghz,synth_cells,16447
 bmu_slice_1ghz,timed_endpoints,23903
 bmu_slice_1ghz,wire_length_um,129358
+bmu_slice_1ghz_count,bench_alloc_gcps,6.4
+bmu_slice_1ghz_count,bench_alloc_latency_cycles,6
+bmu_slice_1ghz_count,bench_release_gcps,6.4
+bmu_slice_1ghz_count,bench_window_end_ns,4813.8
+bmu_slice_1ghz_count,bench_window_start_ns,3813.8
+bmu_slice_1ghz_count,cell_area_um2,2528.13
+bmu_slice_1ghz_count,core_area_um2,15300.3
+bmu_slice_1ghz_count,die_area_um2,16418.8
+bmu_slice_1ghz_count,excepted_endpoints,0
+bmu_slice_1ghz_count,exceptions,7
+bmu_slice_1ghz_count,hold_slack_ns,0.01343
+bmu_slice_1ghz_count,period_ns,1
+bmu_slice_1ghz_count,power_mw,56.4278
+bmu_slice_1ghz_count,setup_slack_ns,0.022541
+bmu_slice_1ghz_count,synth_cells,16520
+bmu_slice_1ghz_count,timed_endpoints,23903
+bmu_slice_1ghz_count,wire_length_um,136089
+bmu_slice_count,bench_alloc_gcps,6.4
+bmu_slice_count,bench_alloc_latency_cycles,6
+bmu_slice_count,bench_release_gcps,6.4
+bmu_slice_count,bench_window_end_ns,5568.4
+bmu_slice_count,bench_window_start_ns,4318.4
+bmu_slice_count,cell_area_um2,2519.26
+bmu_slice_count,core_area_um2,15300.3
+bmu_slice_count,die_area_um2,16418.8
+bmu_slice_count,excepted_endpoints,0
+bmu_slice_count,exceptions,7
+bmu_slice_count,hold_slack_ns,0.005872
+bmu_slice_count,period_ns,1.25
+bmu_slice_count,power_mw,45.6295
+bmu_slice_count,setup_slack_ns,0.034941
+bmu_slice_count,synth_cells,16244
+bmu_slice_count,timed_endpoints,23903
+bmu_slice_count,wire_length_um,134239
