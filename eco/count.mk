@@ -70,3 +70,14 @@ COUNT_TOP_VIEWS = $(MAKE) -f eco/count_top.mk TOP_BUILD=$(1) TOP_VIEWS=$(2)/view
 count-views: count-layout
 	$(call COUNT_TOP_VIEWS,build/eco/bmu,$(COUNT_BUILD)/bmu,$(COUNT_SLICE))
 	$(call COUNT_TOP_VIEWS,$(GRADE_TOP),$(COUNT_BUILD)/1ghz/bmu,$(COUNT_GRADE_SLICE)) $(filter-out TOP_BUILD=% SLICE_VIEWS=%,$(TOP_SETTINGS))
+
+# pictures of both grades' slices with the cells that the ECO added, for the documents
+PYTHON_EXE ?= python3
+COUNT_PICTURE_LEFS = $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+.PHONY: count-pictures
+count-pictures: count-slice count-slice-1ghz
+	$(PYTHON_EXE) scripts/eco_picture.py --gds $(COUNT_SLICE)/final.gds --def $(COUNT_SLICE)/final.def \
+	  --lef $(COUNT_PICTURE_LEFS) --prefix count_ --width 360 --out doc/images/bmu_slice_count.png
+	$(PYTHON_EXE) scripts/eco_picture.py --gds $(COUNT_GRADE_SLICE)/final.gds --def $(COUNT_GRADE_SLICE)/final.def \
+	  --lef $(COUNT_PICTURE_LEFS) --prefix count_ --width 360 --out doc/images/bmu_slice_1ghz_count.png
