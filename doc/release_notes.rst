@@ -3,8 +3,9 @@ Release notes
 
 PAHRUMP-BMU is handed to the chip as the hard block ``bmu``, which holds
 eight copies of the hardened slice ``bmu_slice``. Releases 1.0 and 1.1 are
-built for 800 MHz. Release tags do not reach the landed repository, so a
-release is known by the commit of its release run. Each figure below names
+built for 800 MHz, release 1.2 for 1 GHz, and release 1.3 for both. Release
+tags do not reach the landed repository, so a release is known by the commit
+of its release run. Each figure below names
 the run that gave it, as recorded in *Runs*, and the commit that the run was
 made at.
 
@@ -169,6 +170,58 @@ Its drop on VDD fell from 1.6457% to 1.024% (1.213% on VSS), the read-back of
 its hand-off constraints agrees with no warning, and its own checks pass
 (R51). At the release ``signoff/pending`` was empty.
 
+Release 1.3, the count floor
+----------------------------
+
+Release 1.3 mends the page-state count in both grades. In releases 1.0 to 1.2
+every release that is not dropped decrements the 10-bit signed count, which
+wraps from -512 to +511 when a faulty egress sends about 500 surplus releases
+of one page. The page then comes back into circulation, its later releases
+land on a free page, and the surplus goes uncounted in ``ERR_RELEASE``. In
+release 1.3 a release that finds the count at -512 leaves it there
+(*Specification of PAHRUMP-BMU*, section Page-state word), so the page stays
+out of circulation and every later release is counted (*Interface of
+PAHRUMP-BMU*, section Release errors). Its runs are R57 to R65.
+
+The slice is frozen, so the change is a patch of its own, ``eco/count.patch``,
+that make applies to a copy after release 1.1's, and a functional ECO on the
+routed slice of each grade (``make count-layout``). The patched logic of the
+88 registers whose next state changes, the count bits of the eight banks and
+the eight release error counts, is copied from the patched synthesis into the
+routed slice, cut at the slice's own nets that carry the same function, and
+placed and routed around the released cells, which stay where they were. The
+routed slices are proved equal to the patched RTL (R59). The tops are those of
+releases 1.1 and 1.2, unchanged, streamed with the new slices, and their
+timing views for the hand-off are written again with the new slices' views.
+Release 2.0's sources build on release 1.3's.
+
+The bench patch ``eco/count_tb.patch`` adds two cases to the ``cases`` run,
+surplus releases after a close and before it, which fail on release 1.1 as
+reported and pass on release 1.3 (R58). The RTL's eleven internal checks are
+bound into the bench of every release again (R57).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 800 MHz grade
+     - 1 GHz grade
+   * - slice
+     - SIGNOFF PASS with ``--record`` (R60, 763513b): setup +34.9 ps, hold +5.9 ps
+     - SIGNOFF PASS with ``--record`` (R61, 763513b): setup +22.5 ps, hold +13.4 ps
+   * - top
+     - SIGNOFF PASS with ``--record`` (R62, 763513b): setup 0 ps at a borrowing lockup latch, hold +5.6 ps, drop 1.336%, as in release 1.1
+     - R63_RESULT
+   * - own checks
+     - pass (R64, 2fe9844)
+     - pass (R65, 2fe9844)
+
+The ECO adds 821 and 829 cells to a slice and removes 308 and 283, moves and
+resizes none, and raises the slice's utilization from 53.0% to 53.2% and 53.3%
+within its outline. ``make handoff`` now writes release 1.3's files of both
+grades. The configurations of releases 1.0 to 1.2 stay as they were, and
+``make signoff-releases`` runs them.
+
 Known weaknesses and limits
 ---------------------------
 
@@ -257,7 +310,32 @@ Known weaknesses and limits
   and were not run again. A second release run (R53) rebuilt every GDS to its
   digest again and passed both slices and every own check, but its three top
   sign-offs at five threads side by side filled the 47 GB, and two were
-  killed. ``make signoff`` now runs the tops one after another at fourteen
-  threads (README, Build and test), and release 1.1's top gave SIGNOFF PASS
-  alone that way in 83 minutes (R55). No whole ``make signoff`` has yet given
-  SIGNOFF PASS at every level in one run, and none has been timed whole.
+  killed. ``make signoff-releases`` now runs the tops one after another at
+  fourteen threads (README, Build and test), and release 1.1's top gave
+  SIGNOFF PASS alone that way in 83 minutes (R55). No whole ``make signoff``
+  or ``make signoff-releases`` has yet given SIGNOFF PASS at every level in
+  one run, and none has been timed whole. Release 1.3's levels were signed off
+  by their own runs (R60 to R63).
+* Releases 1.0 to 1.2 let the page-state count wrap from -512 to +511 under
+  surplus releases, which release 1.3 mends (R58). Their layouts and
+  configurations stay as released.
+* A release of one cell in surplus that stands in for a missing release of
+  another cell of the same page returns the page when the count reaches zero,
+  while a cell is still in use, and counts no error, since the count is kept
+  for the page and not for each cell.
+* Release 1.3's ECO finds the changed logic by comparing functions over random
+  states and states held in the cases of ``eco/count_holds.txt``, and cuts it
+  at nets of the routed slice that agree over the same states. A first cut on
+  uniform random states alone matched nets that differ only at the count's
+  floor and failed equivalence (R59). Only the equivalence check of the routed
+  slice against the patched RTL shows the cut to be right.
+* In release 1.3's 1 GHz grade the flat setup between registers is +18.01 ps,
+  against +30.24 ps in release 1.2, on a path from a page-state SRAM to the
+  count of its bank inside a slice (R65), which the slice's sign-off times at
+  +22.5 ps.
+* The RTL's internal checks run only in the project's own RTL bench builds,
+  not in the sign-off command's bench, netlist runs, coverage or mutants, and
+  release 2.0 binds nine of the eleven (R57). No bench run fills a tag FIFO,
+  so its overflow check is never exercised, and the bank's check of a pending
+  read against a dirty result does not see a read issued in the dirty cycle
+  itself, which only the page count catches (R57).

@@ -637,6 +637,95 @@ fast corner; area is the standard-cell area without the SRAMs.
      - not run
      - not taken
      - not taken
+   * - R57
+     - ae85e4b, 8515c82
+     - bench of releases 1.0, 1.1, 1.2 and 2.0 with the RTL's internal checks bound in
+     - 1.0, 1.1 and 1.2 12 of 12 each, 2.0 11 of 12 with contention a listed miss, release 1.3's sources 12 of 12 at both grades; the failure test fails on an update queue overflow; sign-off bench groups of 1.1 and 1.2 pass, 2.0 open
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not taken
+     - not taken
+   * - R58
+     - 053d2d3 (bench patch), 2139776 (slice patch)
+     - ``bmu`` bench
+     - the two surplus-release cases fail on release 1.1 (ERR_RELEASE 511 of 1,101 with the page back in circulation, and 0 of 21) and pass with ``eco/count.patch``; twelve runs pass in 12.9 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not taken
+     - not taken
+   * - R59
+     - f514893
+     - ``bmu_slice`` of release 1.3, both grades
+     - slice ECO routed and proved equal to the patched RTL: 88 registers rewired, 717 and 688 cells copied, 308 and 283 removed; a first cut on uniform random states failed equivalence
+     - +26.0 and +18.0 (flow)
+     - 0
+     - +7.9 and +13.9 (flow)
+     - routed
+     - 0 (router)
+     - 22,404 and 22,698
+     - 53.2% and 53.3% utilization
+   * - R60
+     - 763513b
+     - ``bmu_slice`` of release 1.3, 800 MHz (``signoff/bmu_slice_count.toml``)
+     - SIGNOFF PASS with ``--record``, 29 passed, 740 s at four threads; three earlier runs failed the mutant check on the configuration's keep list
+     - +34.9
+     - 0
+     - +5.9
+     - routed
+     - 0
+     - 19,049 as placed
+     - 2,519.3
+   * - R61
+     - 763513b
+     - ``bmu_slice`` of release 1.3, 1 GHz (``signoff/bmu_slice_1ghz_count.toml``)
+     - SIGNOFF PASS with ``--record``, 29 passed, 766 s at four threads; three earlier runs failed the mutant check as R60's did
+     - +22.5
+     - 0
+     - +13.4
+     - routed
+     - 0
+     - 19,343 as placed
+     - 2,528.1
+   * - R62
+     - 763513b
+     - ``bmu`` of release 1.3, 800 MHz (``signoff/bmu_count.toml``), release 1.1's top with the new slice
+     - SIGNOFF PASS with ``--record``, 29 passed, 1,851 s at fourteen threads, up to 16.6 GB in one process; DRC ran from about 15 to 25 min
+     - 0 (lockup latch)
+     - 0
+     - +5.6
+     - as released
+     - 0
+     - as released
+     - 8,430.8
+R63_ROW
+   * - R64
+     - 2fe9844
+     - own checks of release 1.3, 800 MHz
+     - pass, 16 min 25 s at three threads: flat +20.25 and +7.08 ps, skew 70.0 ps at most, drops within their limits, batch power 12 mW
+     - +20.25 (flat)
+     - 0
+     - +7.08 (flat)
+     - as routed
+     - not run
+     - 215,466 in all
+     - not taken
+   * - R65
+     - 2fe9844
+     - own checks of release 1.3, 1 GHz
+     - pass, 18 min 3 s at three threads: flat +18.01 and +13.90 ps between registers, skew 60.8 ps at most, drops within their limits, batch power 15 mW
+     - +18.01 (flat)
+     - 0
+     - +13.90 (flat)
+     - as routed
+     - not run
+     - 217,026 in all
+     - not taken
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -652,4 +741,5 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R29-closure-signoff.rst``, ``R30-drc-draws.rst``, ``R31-release.rst``,
 ``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``,
 ``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``,
-``R48-grade-top-closure.rst``, ``R53-release-run.rst``, ``R54-voq-trial.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, and R56 in the README's section Build and test.
+``R48-grade-top-closure.rst``, ``R53-release-run.rst``, ``R54-voq-trial.rst``,
+``R57-bound-checks.rst``, ``R58-count-floor-cases.rst``, ``R59-release-1.3.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, and R60 to R65 in the record of R59.

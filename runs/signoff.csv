@@ -37,6 +37,24 @@ bmu_1ghz,setup_slack_ns,0
 bmu_1ghz,synth_cells,40632
 bmu_1ghz,timed_endpoints,81696
 bmu_1ghz,wire_length_um,654323
+bmu_count,bench_alloc_gcps,6.4
+bmu_count,bench_alloc_latency_cycles,6
+bmu_count,bench_release_gcps,6.4
+bmu_count,bench_window_end_ns,5568.4
+bmu_count,bench_window_start_ns,4318.4
+bmu_count,cell_area_um2,8430.78
+bmu_count,core_area_um2,266438
+bmu_count,die_area_um2,275252
+bmu_count,excepted_endpoints,4070
+bmu_count,exceptions,11
+bmu_count,hold_slack_ns,0.005618
+bmu_count,max_delays_ns,5
+bmu_count,period_ns,1.25
+bmu_count,power_mw,179.652
+bmu_count,setup_slack_ns,0
+bmu_count,synth_cells,40482
+bmu_count,timed_endpoints,81696
+bmu_count,wire_length_um,680175
 bmu_eco,bench_alloc_gcps,6.4
 bmu_eco,bench_alloc_latency_cycles,6
 bmu_eco,bench_release_gcps,6.4
