@@ -12,9 +12,11 @@ that gave it, as recorded in *Runs*.
 Hand-off views
 --------------
 
-``make handoff`` copies the views of release 1.1 into ``build/handoff``: the
-top's from its ECO layout and the slice's as released in 1.0, since the ECO
-leaves the slice, the outline, the pins and the supply grid as they were. The chip places and routes ``bmu`` by its LEF and Liberty.
+``make handoff`` copies the views of release 1.3 into ``build/handoff``: the
+slice's from its ECO layout and the top's from the ECO layout of release 1.1,
+whose GDS is streamed with the new slice and whose timing views are written
+again with the new slice's views. Neither ECO changes the outline, the pins
+or the supply grid. The chip places and routes ``bmu`` by its LEF and Liberty.
 The slice's views are needed only where the chip reads the block flat, as
 for flat timing, since the top's GDS already holds the slices' layouts.
 
@@ -494,40 +496,41 @@ registers and BIST, and no signal passes between them.
 Measured figures
 ----------------
 
-Each figure is that of the named run in *Runs*. R29 ran the slice's layout
-of commit b94b913 and the top's of release 1.0 (commit 01c52c6). R35 ran the
-own checks of the top of release 1.1, its ECO layout, with the released
-slice, and R37 its whole sign-off. Power and IR drop are at the typical corner (0.70 V), setup at SS
+Each figure is that of the named run in *Runs*, for release 1.3 at 800 MHz.
+R60 signed off the slice of release 1.3's ECO, R62 the top of release 1.1 with
+that slice, and R64 ran the own checks of both. R29 ran the top's layout of
+release 1.0 and R35 the own checks of release 1.1's top, whose layout release
+1.3 keeps. Power and IR drop are at the typical corner (0.70 V), setup at SS
 and hold at FF. Rows marked as estimates rest on the memories' views or on
 the specification's SRAM power (see Estimates).
 
 ================================================================  ============================  ===  ========
 Figure                                                            Value                         Run  Estimate
 ================================================================  ============================  ===  ========
-power of the top at the workload's peak, slices included          179.4 mW                      R29  yes
-power of the top in BIST, worst batch                             156.1 mW                      R35  yes
-power of the top in shift                                         60.5 mW                       R35  yes
-power of the slice at the workload, its own run                   45.6 mW                       R29  yes
-static IR drop of the top at the bumps, functional (limit 1.6%)   1.336% VDD, 1.216% VSS        R29  yes
-static IR drop of the slice, functional (limit 0.8%)              0.451% VDD, 0.590% VSS        R29  yes
-static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.186% and 0.597%             R35  yes
-static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.467% and 0.291%             R35  yes
-SRAM power of a sweep or BIST batch, each slice (limit 12 mW)     12 mW                         R29  yes
+power of the top at the workload's peak, slices included          179.7 mW                      R62  yes
+power of the top in BIST, worst batch                             156.2 mW                      R64  yes
+power of the top in shift                                         61.4 mW                       R64  yes
+power of the slice at the workload, its own run                   45.6 mW                       R60  yes
+static IR drop of the top at the bumps, functional (limit 1.6%)   1.336% VDD, 1.216% VSS        R62  yes
+static IR drop of the slice, functional (limit 0.8%)              0.451% VDD, 0.590% VSS        R60  yes
+static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      1.186% and 0.597%             R64  yes
+static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.467% and 0.291%             R64  yes
+SRAM power of a sweep or BIST batch, each slice (limit 12 mW)     12 mW                         R64  yes
 mean arrival of ``clk`` at the top's registers, SS, TT and FF     693, 484 and 365 ps           R29
 mean arrival of ``pclk``, SS, TT and FF                           648, 453 and 339 ps           R29
 mean arrival of ``scan_clk0`` in shift, SS, TT and FF             651, 454 and 342 ps           R29
 farthest port register from the mean at SS, any clock             22.4 ps                       R29
-skew within shift groups 0 to 3 (limit 100 ps)                    70.0, 43.5, 38.8, 19.8 ps     R35
-setup and hold slack of the top, every mode, slices by views      0 (latch) and +15.4 ps        R29
-setup and hold slack of the slice, every mode                     +44.4 and +6.0 ps             R29  yes
-setup and hold slack between registers, flat across the levels    +20.0 and +7.1 ps             R35
+skew within shift groups 0 to 3 (limit 100 ps)                    70.0, 45.8, 41.1, 21.3 ps     R64
+setup and hold slack of the top, every mode, slices by views      0 (latch) and +5.6 ps         R62
+setup and hold slack of the slice, every mode                     +34.9 and +5.9 ps             R60  yes
+setup and hold slack between registers, flat across the levels    +20.25 and +7.08 ps           R64
 ports open after a core reset, routed netlists                    1.39 us into the run, about   R29
                                                                   1,050 ``clk`` cycles after
                                                                   ``rst_n`` rose at 76 ns
-BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no  R35
+BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no  R64
                                                                   failing slice and each
                                                                   ``BIST_MEMORIES`` at 0,
-                                                                  14.21 us after the start,
+                                                                  14.77 us after the start,
                                                                   ports open again
 ================================================================  ============================  ===  ========
 
@@ -554,7 +557,7 @@ What is the same in both grades:
 What differs:
 
 ==============================  ================================  ================================
-Item                            800 MHz grade (release 1.1)       1 GHz grade (release 1.2)
+Item                            800 MHz grade                     1 GHz grade
 ==============================  ================================  ================================
 ``clk``                         1.25 ns                           1.0 ns
 inside share of an ingress or   650 and 585 ps, less uncertainty  400 and 335 ps, less uncertainty
@@ -577,24 +580,26 @@ files, and takes its GDS, netlists and chain files, which carry the same names.
 The chip's own timing of the ports must meet the same budgets at the faster
 clock, since the outside delays stay the same in time.
 
-Measured figures of the 1 GHz grade, on the slice of afefed2 (R40, R41) and
-the top of 7b7996a (R49, R51), with power and drop at the typical corner:
+Measured figures of the 1 GHz grade in release 1.3, on the slice of its ECO
+(R61) and release 1.2's top of 7b7996a with that slice (R63, and R65 for the
+own checks), with power and drop at the typical corner. The slice's clock
+latency is that of release 1.2 (R41), whose clock tree the ECO keeps:
 
 ================================================================  ============================
 Figure                                                            Value
 ================================================================  ============================
-power of the slice at the workload, its own run                   56.3 mW
+power of the slice at the workload, its own run                   56.4 mW
 static IR drop of the slice, functional (limit 0.8%)              0.733%
 static IR drop of the top at the bumps, functional (limit 1.6%)   1.024% VDD, 1.213% VSS
 static IR drop in BIST, top and slice (limits 1.6% and 0.8%)      0.788% and 0.664%
-static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.475% and 0.199%
+static IR drop in shift, top and slice (limits 2.0% and 1.0%)     0.476% and 0.223%
 SRAM power of a sweep or BIST batch, each slice (limit 15 mW)     15 mW
 clock latency of the slice at SS                                  141 ps
-skew within shift groups 0 to 3 (limit 100 ps)                    60.8, 30.7, 24.8, 23.6 ps
-setup and hold slack of the slice, every mode                     +35.4 and +13.4 ps
-setup and hold slack between registers, flat across the levels    +30.24 and +13.90 ps
+skew within shift groups 0 to 3 (limit 100 ps)                    60.8, 31.9, 25.5, 24.3 ps
+setup and hold slack of the slice, every mode                     +22.5 and +13.4 ps
+setup and hold slack between registers, flat across the levels    +18.01 and +13.90 ps
 BIST over APB, routed netlists                                    ``BIST_STATUS`` done with no
-                                                                  failing slice, 11.37 us after
+                                                                  failing slice, 11.93 us after
                                                                   the start
 ================================================================  ============================
 

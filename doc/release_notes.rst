@@ -211,7 +211,7 @@ bound into the bench of every release again (R57).
      - SIGNOFF PASS with ``--record`` (R61, 763513b): setup +22.5 ps, hold +13.4 ps
    * - top
      - SIGNOFF PASS with ``--record`` (R62, 763513b): setup 0 ps at a borrowing lockup latch, hold +5.6 ps, drop 1.336%, as in release 1.1
-     - R63_RESULT
+     - SIGNOFF PASS with ``--record`` (R63, 763513b): setup 0 ps at the borrowing lockup latches, hold +0.95 ps, drop 1.024% VDD and 1.213% VSS, as in release 1.2
    * - own checks
      - pass (R64, 2fe9844)
      - pass (R65, 2fe9844)

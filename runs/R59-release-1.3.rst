@@ -112,6 +112,49 @@ each other::
      - 0 changes
      - 0 changes
 
+Sign-off of the tops
+--------------------
+
+``signoff/bmu_count.toml`` and ``signoff/bmu_1ghz_count.toml`` take the
+released tops' DEF and synthesis as they stand, the GDS streamed with the new
+slice, and the new slice's views and report. The command refuses a frozen
+table whose start is the final layout itself, so the tops have none. Their
+mutants are drawn as in releases 1.1 and 1.2, from the units that release 1.1
+changed. Each ran alone at fourteen threads.
+
+::
+
+    SIGNOFF PASS bmu_count: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS bmu_1ghz_count: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top sign-off
+     - R62, 800 MHz, 1,851 s
+     - R63, 1 GHz, 1,466 s
+   * - setup, every mode
+     - 0 ps at the borrowing lockup latch after slice 3's ``scan_out[0]``, as in release 1.1
+     - 0 ps at the borrowing lockup latches, as in release 1.2
+   * - hold, every mode
+     - +5.6 ps in shift and capture, +16.0 ps in ``func`` and ``bist``
+     - +0.95 ps at ``rel_valid[0]`` in ``func`` and ``bist``, +2.9 ps in shift and capture, as in release 1.2
+   * - static IR drop at the bumps, VDD and VSS
+     - 1.336% and 1.216%
+     - 1.024% and 1.213%, at the port clock buffers in T
+   * - power at the workload
+     - 179.7 mW
+     - 224.5 mW
+   * - mutants, all and control
+     - 27 of 30 and 19 of 20
+     - 27 of 30 and 19 of 20
+   * - coverage, lines and branches
+     - 99.80% and 99.77%
+     - 99.80% and 99.77%
+   * - levels
+     - the slice's report says PASS
+     - the slice's report says PASS
+
 Own checks
 ----------
 

@@ -703,7 +703,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 0
      - as released
      - 8,430.8
-R63_ROW
+   * - R63
+     - 763513b
+     - ``bmu`` of release 1.3, 1 GHz (``signoff/bmu_1ghz_count.toml``), release 1.2's top with the new slice
+     - SIGNOFF PASS with ``--record``, 29 passed, 1,466 s at fourteen threads, up to 12.2 GB in one process
+     - 0 (lockup latches)
+     - 0
+     - +0.95
+     - as released
+     - 0
+     - as released
+     - 8,487.9
    * - R64
      - 2fe9844
      - own checks of release 1.3, 800 MHz

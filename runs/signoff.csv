@@ -37,6 +37,26 @@ bmu_1ghz,setup_slack_ns,0
 bmu_1ghz,synth_cells,40632
 bmu_1ghz,timed_endpoints,81696
 bmu_1ghz,wire_length_um,654323
+bmu_1ghz_count,alloc_gcps_1ghz,8
+bmu_1ghz_count,bench_alloc_gcps,6.4
+bmu_1ghz_count,bench_alloc_latency_cycles,6
+bmu_1ghz_count,bench_release_gcps,6.4
+bmu_1ghz_count,bench_window_end_ns,4813.8
+bmu_1ghz_count,bench_window_start_ns,3813.8
+bmu_1ghz_count,cell_area_um2,8487.92
+bmu_1ghz_count,core_area_um2,266438
+bmu_1ghz_count,die_area_um2,275252
+bmu_1ghz_count,excepted_endpoints,4102
+bmu_1ghz_count,exceptions,11
+bmu_1ghz_count,hold_slack_ns,0.000951
+bmu_1ghz_count,max_delays_ns,6
+bmu_1ghz_count,period_ns,1
+bmu_1ghz_count,power_mw,224.483
+bmu_1ghz_count,release_gcps_1ghz,8
+bmu_1ghz_count,setup_slack_ns,0
+bmu_1ghz_count,synth_cells,40632
+bmu_1ghz_count,timed_endpoints,81696
+bmu_1ghz_count,wire_length_um,654323
 bmu_count,bench_alloc_gcps,6.4
 bmu_count,bench_alloc_latency_cycles,6
 bmu_count,bench_release_gcps,6.4
