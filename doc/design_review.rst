@@ -42,7 +42,7 @@ those of ``bmu_tb``.
    * - DR-3
      - serious
      - An APB access is inside the ``pclk`` to ``clk`` crossing when only one side is reset. ``apb_ready`` is held low, or the other half replays the access, or the first access after reset completes with stale data.
-     - Each reset is synchronized into the other domain. Core-side accesses end at once with ``apb_slverr`` during reset or sweep. An access in flight at a reset is abandoned on both sides.
+     - Each reset is synchronized into the other domain. Core-side accesses end at once with ``apb_slverr`` during reset or sweep. An access in flight at an APB reset is abandoned on both sides, and one in flight at a core reset completes within 4 ``pclk`` cycles (*Interface of PAHRUMP-BMU*, section An access in flight when either reset starts).
      - runs ``core_reset`` and ``apb_reset``
    * - DR-4
      - serious

@@ -736,6 +736,41 @@ fast corner; area is the standard-cell area without the SRAMs.
      - not run
      - 217,026 in all
      - not taken
+   * - R66
+     - d3b41c3, a clean clone with an empty home
+     - CI
+     - ``.ci/run`` passed (rc 0) in 874 s, beside R67 and R68
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not taken
+     - not taken
+   * - R67
+     - fdde82f
+     - ``bmu_slice`` of release 1.3, 800 MHz
+     - SIGNOFF PASS with ``--release``, 30 passed, 814 s at four threads
+     - +34.9
+     - 0
+     - +5.9
+     - routed
+     - 0
+     - as R60
+     - as R60
+   * - R68
+     - fdde82f
+     - ``bmu_slice`` of release 1.3, 1 GHz
+     - SIGNOFF PASS with ``--release``, 30 passed, 808 s at four threads
+     - +22.5
+     - 0
+     - +13.4
+     - routed
+     - 0
+     - as R61
+     - as R61
+R69_ROW
+R70_ROW
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -752,4 +787,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``,
 ``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``,
 ``R48-grade-top-closure.rst``, ``R53-release-run.rst``, ``R54-voq-trial.rst``,
-``R57-bound-checks.rst``, ``R58-count-floor-cases.rst``, ``R59-release-1.3.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, and R60 to R65 in the record of R59.
+``R57-bound-checks.rst``, ``R58-count-floor-cases.rst``, ``R59-release-1.3.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, R60 to R70 in the record of R59, and R66 in the README's section Build and test as well.
