@@ -181,7 +181,9 @@ land on a free page, and the surplus goes uncounted in ``ERR_RELEASE``. In
 release 1.3 a release that finds the count at -512 leaves it there
 (*Specification of PAHRUMP-BMU*, section Page-state word), so the page stays
 out of circulation and every later release is counted (*Interface of
-PAHRUMP-BMU*, section Release errors). Its runs are R57 to R65.
+PAHRUMP-BMU*, section Release errors). Its runs are R57 to R70, and it stands at
+the commits of its ``--release`` runs, fdde82f for the slices and d3b41c3 for
+the tops.
 
 The slice is frozen, so the change is a patch of its own, ``eco/count.patch``,
 that make applies to a copy after release 1.1's, and a functional ECO on the
@@ -207,19 +209,20 @@ bound into the bench of every release again (R57).
      - 800 MHz grade
      - 1 GHz grade
    * - slice
-     - SIGNOFF PASS with ``--record`` (R60, 763513b): setup +34.9 ps, hold +5.9 ps
-     - SIGNOFF PASS with ``--record`` (R61, 763513b): setup +22.5 ps, hold +13.4 ps
+     - SIGNOFF PASS with ``--record`` (R60, 763513b) and ``--release`` (R67, fdde82f): setup +34.9 ps, hold +5.9 ps
+     - SIGNOFF PASS with ``--record`` (R61, 763513b) and ``--release`` (R68, fdde82f): setup +22.5 ps, hold +13.4 ps
    * - top
-     - SIGNOFF PASS with ``--record`` (R62, 763513b): setup 0 ps at a borrowing lockup latch, hold +5.6 ps, drop 1.336%, as in release 1.1
-     - SIGNOFF PASS with ``--record`` (R63, 763513b): setup 0 ps at the borrowing lockup latches, hold +0.95 ps, drop 1.024% VDD and 1.213% VSS, as in release 1.2
+     - SIGNOFF PASS with ``--record`` (R62, 763513b) and ``--release`` (R69, d3b41c3): setup 0 ps at a borrowing lockup latch, hold +5.6 ps, drop 1.336%, as in release 1.1
+     - SIGNOFF PASS with ``--record`` (R63, 763513b) and ``--release`` (R70, d3b41c3): setup 0 ps at the borrowing lockup latches, hold +0.95 ps, drop 1.024% VDD and 1.213% VSS, as in release 1.2
    * - own checks
      - pass (R64, 2fe9844)
      - pass (R65, 2fe9844)
 
 The ECO adds 821 and 829 cells to a slice and removes 308 and 283, moves and
 resizes none, and raises the slice's utilization from 53.0% to 53.2% and 53.3%
-within its outline. ``make handoff`` now writes release 1.3's files of both
-grades. The configurations of releases 1.0 to 1.2 stay as they were, and
+within its outline. At the release runs ``signoff/pending`` listed only release
+2.0's items, and every target of both grades was met. ``make handoff`` now
+writes release 1.3's 24 files of each grade. The configurations of releases 1.0 to 1.2 stay as they were, and
 ``make signoff-releases`` runs them.
 
 Known weaknesses and limits

@@ -1,4 +1,4 @@
-R59 to R65: release 1.3, the page-state count held at its floor in both grades
+R59 to R70: release 1.3, the page-state count held at its floor in both grades
 ===============================================================================
 
 A release takes one from the page's 10-bit signed count in its home slice's
@@ -161,7 +161,15 @@ Release runs and CI
 With every level passed, the four configurations ran again with ``--release``,
 which also holds the figures to those recorded and leaves nothing open. The
 slices gave SIGNOFF PASS at fdde82f (R67, 814 s; R68, 808 s), 30 passed each.
-R69_R70
+The tops gave SIGNOFF PASS at d3b41c3 (R69, 1,800 s; R70, 1,430 s), 30 passed
+each, one after the other at fourteen threads. Without the test-mode bench,
+which does not count at a release, each top's mutants come to 26 of 30, the
+bar exactly, and 19 of 20::
+
+    SIGNOFF PASS bmu_slice_count: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bmu_slice_1ghz_count: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bmu_count: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bmu_1ghz_count: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 A clean clone of d3b41c3 with an empty home passed ``.ci/run`` in 874 s (R66),
 beside R67 and R68. ``make handoff`` then wrote the 24 files of each grade,

@@ -769,8 +769,28 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 0
      - as R61
      - as R61
-R69_ROW
-R70_ROW
+   * - R69
+     - d3b41c3
+     - ``bmu`` of release 1.3, 800 MHz
+     - SIGNOFF PASS with ``--release``, 30 passed, 1,800 s at fourteen threads; top mutants 26 of 30 without the test-mode bench
+     - 0 (lockup latch)
+     - 0
+     - +5.6
+     - as released
+     - 0
+     - as released
+     - as R62
+   * - R70
+     - d3b41c3
+     - ``bmu`` of release 1.3, 1 GHz
+     - SIGNOFF PASS with ``--release``, 30 passed, 1,430 s at fourteen threads; top mutants 26 of 30 without the test-mode bench
+     - 0 (lockup latches)
+     - 0
+     - +0.95
+     - as released
+     - 0
+     - as released
+     - as R63
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
