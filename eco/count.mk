@@ -22,15 +22,17 @@ count-src:
 	$(MAKE) -f grade/grade.mk grade-src
 	$(MAKE) -f eco/count.mk count-copies
 
-count-copies: $(COUNT_SRC)/rtl.stamp $(COUNT_SRC)/tb.stamp $(COUNT_GRADE_SRC)/tb.stamp
+count-copies: $(COUNT_SRC)/rtl.stamp $(COUNT_SRC)/tb.stamp $(COUNT_GRADE_SRC)/rtl.stamp $(COUNT_GRADE_SRC)/tb.stamp
 
-# a copy is replaced, and its stamp renewed, only when its content changes
+# a copy is replaced, and its stamp renewed, only when its content changes; the grade's
+# RTL is the 800 MHz copy as it stands, for the benches that take a release's sources
+# from one folder
 define count_copy
 $(2)/$(1).stamp: $(3)/$(1).stamp $(4)
 	rm -rf $(2)/new-$(1)
 	mkdir -p $(2)/new-$(1)
 	cp -r $(3)/$(1) $(2)/new-$(1)/
-	cd $(2)/new-$(1) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/$(4)
+	$(if $(4),cd $(2)/new-$(1) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/$(4))
 	if diff -r -q $(2)/new-$(1)/$(1) $(2)/$(1) > /dev/null 2>&1; then \
 	  rm -rf $(2)/new-$(1); test -f $$@ || touch $$@; \
 	else \
@@ -39,6 +41,7 @@ $(2)/$(1).stamp: $(3)/$(1).stamp $(4)
 endef
 $(eval $(call count_copy,rtl,$(COUNT_SRC),$(ECO_SRC),eco/count.patch))
 $(eval $(call count_copy,tb,$(COUNT_SRC),$(ECO_SRC),eco/count_tb.patch))
+$(eval $(call count_copy,rtl,$(COUNT_GRADE_SRC),$(COUNT_SRC)))
 $(eval $(call count_copy,tb,$(COUNT_GRADE_SRC),$(COUNT_SRC),grade/tb.patch))
 
 # slices
