@@ -181,7 +181,7 @@ land on a free page, and the surplus goes uncounted in ``ERR_RELEASE``. In
 release 1.3 a release that finds the count at -512 leaves it there
 (*Specification of PAHRUMP-BMU*, section Page-state word), so the page stays
 out of circulation and every later release is counted (*Interface of
-PAHRUMP-BMU*, section Release errors). Its runs are R57 to R70, and it stands at
+PAHRUMP-BMU*, section Release errors). Its runs are R57 to R72, and it stands at
 the commits of its ``--release`` runs, fdde82f for the slices and d3b41c3 for
 the tops.
 
@@ -217,6 +217,9 @@ bound into the bench of every release again (R57).
    * - own checks
      - pass (R64, 2fe9844)
      - pass (R65, 2fe9844)
+   * - whole ``make signoff``, both grades in one run
+     - SIGNOFF PASS at both levels, own checks pass (R72, e14d0f1)
+     - SIGNOFF PASS at both levels, own checks pass (R72, e14d0f1)
 
 The ECO adds 821 and 829 cells to a slice and removes 308 and 283, moves and
 resizes none, and raises the slice's utilization from 53.0% to 53.2% and 53.3%
@@ -315,10 +318,11 @@ Known weaknesses and limits
   sign-offs at five threads side by side filled the 47 GB, and two were
   killed. ``make signoff-releases`` now runs the tops one after another at
   fourteen threads (README, Build and test), and release 1.1's top gave
-  SIGNOFF PASS alone that way in 83 minutes (R55). No whole ``make signoff``
-  or ``make signoff-releases`` has yet given SIGNOFF PASS at every level in
-  one run, and none has been timed whole. Release 1.3's levels were signed off
-  by their own runs (R60 to R63).
+  SIGNOFF PASS alone that way in 83 minutes (R55). No whole ``make
+  signoff-releases`` has yet given SIGNOFF PASS at every level in one run, and
+  none has been timed whole. Release 1.3's ``make signoff`` gave SIGNOFF PASS
+  at every level of both grades in one run of 88 min 56 s, with every own
+  check passing (R72).
 * Releases 1.0 to 1.2 let the page-state count wrap from -512 to +511 under
   surplus releases, which release 1.3 mends (R58). Their layouts and
   configurations stay as released.

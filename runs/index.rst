@@ -791,6 +791,28 @@ fast corner; area is the standard-cell area without the SRAMs.
      - 0
      - as released
      - as R63
+   * - R71
+     - 9a691ef, a clean clone with an empty home
+     - all levels of release 1.3
+     - ``make -k signoff``: stopped at the 1 GHz bound-check bench, which had no make rule for its RTL copy (e14d0f1 adds it); the other parts passed; log not kept
+     - not quoted
+     - not quoted
+     - not quoted
+     - not routed again
+     - not quoted
+     - as released
+     - as released
+   * - R72
+     - e14d0f1, a clean clone with an empty home
+     - all levels of release 1.3
+     - ``make -k signoff``: every GDS at its signed-off digest, SIGNOFF PASS at all four levels (30 passed each), every own check passed; exit code 0 after 88 min 56 s, peak 31.8 GB
+     - 0 at the tops' lockup latches, the least of the four levels
+     - 0
+     - +0.95 at the 1 GHz top, the least of the four levels
+     - not routed again
+     - 0
+     - as released
+     - as released
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -807,4 +829,5 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R33-stall-diagnosis.rst``, ``R34-mutant-repeat.rst``,
 ``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``,
 ``R48-grade-top-closure.rst``, ``R53-release-run.rst``, ``R54-voq-trial.rst``,
-``R57-bound-checks.rst``, ``R58-count-floor-cases.rst``, ``R59-release-1.3.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, R60 to R70 in the record of R59, and R66 in the README's section Build and test as well.
+``R57-bound-checks.rst``, ``R58-count-floor-cases.rst``, ``R59-release-1.3.rst``,
+``R71-make-signoff.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, R60 to R70 in the record of R59, and R66 in the README's section Build and test as well.
