@@ -1002,15 +1002,16 @@ every other home, and a response that waits for a busy port holds back the
 slice's responses to every other port. Under a full load that is out of step
 the block can then settle at 6.4 or 3.6 transfers a cycle (R33). Release 2.0
 gives every port one queue for each home and lets each slice's responses leave
-by port. It keeps release 1.1's function, release 1.0's slices as signed off,
-the 800 MHz clock, the outline, pins, bumps, supply layers, modes, IR shares
-and port budgets, so that a chip can take it in place of release 1.1.
+by port. It keeps release 1.3's function, release 1.3's 800 MHz slices as
+signed off, the 800 MHz clock, the outline, pins, bumps, supply layers, modes,
+IR shares and port budgets, so that a chip can take it in place of release 1.3.
 
 Its configuration is ``bmu_voq``. The top module stays ``bmu``, and its clocks,
 modes, port prefixes and instance names are those of release 1.1. The changed
 modules are whole files under ``voq/rtl/``, with the names of the released
-modules that they replace, the bench changes are ``voq/tb.patch``, applied after
-release 1.1's bench patch, and the build is ``build/voq``. The top is synthesized
+modules that they replace, laid over release 1.3's RTL, the bench changes are
+``voq/tb.patch``, applied after release 1.3's bench patches, and the build is
+``build/voq``. The top is synthesized
 and laid out anew. What is seen at the ports is given in *Interface of
 PAHRUMP-BMU*, section Release 2.0.
 
@@ -1385,8 +1386,8 @@ one port to different slices without contention cannot meet on the way back.
 What stays
 ~~~~~~~~~~
 
-The slices are release 1.0's, as signed off, with their links, slack and
-receive buffers. The page pool and its rotation, the close updates and their
+The slices are release 1.3's of the 800 MHz grade, as signed off, with their
+links, slack and receive buffers. The page pool and its rotation, the close updates and their
 crossbar, the statuses, the registers, BIST and the sweep are release 1.1's.
 The order rules of the interface hold: a port's requests to one home are served
 in port order, because one queue holds them. Back-to-back requests to one queue

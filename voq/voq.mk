@@ -51,17 +51,21 @@ voq-lint: voq-src
 	$(VERILATOR) --lint-only -Wall --top-module bmu voq/lint.vlt $(VOQ_RTL) $(VOQ_LINT_MODELS)
 
 # layout of the top
-# release 1.0's slice by its signed-off views, the top synthesized and laid out anew in
-# build/voq/bmu at the eight threads of the released layouts; its clock gates stay out of the
-# scan swap, with their test enables on scan_en
+# release 1.3's slice of the 800 MHz grade by its signed-off views, chains and GDS (its
+# floorplan record is the released slice's, which release 1.3's ECO keeps), the top
+# synthesized and laid out anew in build/voq/bmu at the eight threads of the released
+# layouts; its clock gates stay out of the scan swap, with their test enables on scan_en
 VOQ_TOP := $(VOQ_BUILD)/bmu
+VOQ_SLICE := build/count/bmu_slice
 VOQ_THREADS := 8
-VOQ_TOP_SETTINGS = TOP_BUILD=$(VOQ_TOP) "TOP_RTL=$(VOQ_RTL)" TOP_SCAN_SWAP=voq/top_scan_swap.tcl PNR_THREADS=$(VOQ_THREADS) SYNTH_THREADS=$(VOQ_THREADS)
+VOQ_TOP_SETTINGS = TOP_BUILD=$(VOQ_TOP) "TOP_RTL=$(VOQ_RTL)" TOP_SCAN_SWAP=voq/top_scan_swap.tcl \
+  SLICE_VIEWS=$(VOQ_SLICE)/views SLICE_CHAINS=$(VOQ_SLICE)/scan_chains.txt SLICE_GDS=$(VOQ_SLICE)/final.gds \
+  PNR_THREADS=$(VOQ_THREADS) SYNTH_THREADS=$(VOQ_THREADS)
 
 .PHONY: voq-slice voq-synth voq-trial
 
 voq-slice:
-	$(MAKE) -f flow/flow.mk slice-all PNR_THREADS=8 SYNTH_THREADS=8
+	$(MAKE) -f eco/count.mk count-slice
 
 voq-synth: voq-src voq-slice
 	$(MAKE) -f flow/top.mk $(VOQ_TOP_SETTINGS) top-synth
