@@ -8,10 +8,10 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci function function-1ghz early-slice-1ghz early-1ghz bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test model early early-slice early-top signoff \
   slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views top-synth top-place \
-  mutant-equiv mutant-equiv-test early-eco checks checks-test
+  mutant-equiv mutant-equiv-test early-eco checks checks-test drain-stall drain-stall-ci
 
 # checks of every landing
-ci: function checks checks-test mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
+ci: function checks checks-test drain-stall-ci mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
 
 # RTL, bench, coverage and mutants, judged by the sign-off command: release 1.3's patched
 # copy in full, and the lock and design of releases 1.0 and 1.1, whose other function
@@ -36,6 +36,14 @@ CHECKS_RELEASE := bmu_count
 
 checks checks-test:
 	$(MAKE) -f tests/checks/checks.mk $@-$(CHECKS_RELEASE)
+
+# the bench's drain-stall run from 200 starts on the same builds: release 1.3 at both grades,
+# whose misses signoff/pending lists, and release 2.0; CI runs release 1.3 at 800 MHz
+drain-stall:
+	$(MAKE) -f tests/checks/checks.mk drain-stall-bmu_count drain-stall-bmu_1ghz_count drain-stall-bmu_voq
+
+drain-stall-ci:
+	$(MAKE) -f tests/checks/checks.mk drain-stall-$(CHECKS_RELEASE)
 
 # bench runs of our own, in Verilator and in the event-driven simulator, the test-mode
 # bench, and the failure tests of the SRAM batch check and the test-mode bench
@@ -170,7 +178,7 @@ signoff-1ghz-count-run:
 count-own-checks: count-layout
 	$(part_start)
 	$(MAKE) -f eco/count_checks.mk count-own-checks count-own-checks-1ghz
-	$(MAKE) -f tests/checks/checks.mk checks-bmu_count checks-bmu_1ghz_count
+	$(MAKE) -f tests/checks/checks.mk checks-bmu_count checks-bmu_1ghz_count drain-stall-bmu_count drain-stall-bmu_1ghz_count
 	$(part_end)
 
 # releases 1.0, 1.1 and 1.2 as they were signed off

@@ -1,6 +1,190 @@
 --- a/tb/bmu_tb.sv
 +++ b/tb/bmu_tb.sv
-@@ -2662,6 +2662,172 @@
+@@ -15,6 +15,12 @@
+     EGRESS_RANDOM
+   } egress_mode_e;
+ 
++  typedef enum int {
++    SEQUENCE_OFF,
++    SEQUENCE_RANDOM,
++    SEQUENCE_PATTERN
++  } sequence_mode_e;
++
+   localparam int APB_WAIT_LIMIT = 64;
+   localparam int REOPEN_MIN_CYCLES = 1000;
+   localparam int REOPEN_MAX_CYCLES = 3000;
+@@ -141,6 +147,11 @@
+     int workload_copies = 0;
+     int workload_close_percent = 0;
+     bit workload_close_all = 0;
++    sequence_mode_e sequence_mode = SEQUENCE_OFF;
++    int sequence_requests[PORTS] = '{default: 0};
++    int sequence_releases[PORTS] = '{default: 0};
++    int sequence_bank[HOMES] = '{default: 0};
++    int sequence_starved = 0;
+     logic [7:0] home_mask = 0;
+     logic [7:0] egress_skip_homes = 0;
+     bit window_on = 0;
+@@ -547,10 +558,73 @@
+ 
+   // ingress and egress drive between edges
+   always @(negedge clk) begin
++    top_up_sequence();
+     drive_ingress();
+     drive_egress();
+   end
+ 
++  // In the sequences of the drain-stall run, port p sends its e-th request and its e-th
++  // release to home (p + e) mod 8, with e counted over the port's own transfers, so that a
++  // refused port slips against the others. Each port's next transfer waits in its directed
++  // queue.
++  function automatic void top_up_sequence();
++    bench_request_t request;
++    bench_release_t item;
++    logic [17:0] token;
++    int count;
++    int home;
++    int start;
++    bit found;
++
++    if (settings.sequence_mode == SEQUENCE_OFF) return;
++    for (int port = 0; port < port_count; port++) begin
++      if (directed[port].size() == 0) begin
++        count = settings.sequence_requests[port];
++        request.valid = 1;
++        request.copies = 5'd1;
++        request.tag = '0;
++        request.id = 0;
++        request.keep = 0;
++        if (settings.sequence_mode == SEQUENCE_RANDOM) begin
++          request.queue = make_queue(rand_below(HOMES), rand_below(QUEUES / HOMES));
++          request.close = 1;
++        end else begin
++          home = (port + count) % HOMES;
++          request.queue = make_queue(home, (5 * (count / 8) + port) % 16);
++          request.close = 0;
++        end
++        directed[port].push_back(request);
++        settings.sequence_requests[port]++;
++      end
++
++      if (release_queue[port].size() == 0) begin
++        found = 0;
++        if (settings.sequence_mode == SEQUENCE_RANDOM) begin
++          start = rand_below(class_count);
++          for (int step = 0; step < class_count && !found; step++) begin
++            found = pop_token((start + step) % class_count, 1, token);
++          end
++        end else begin
++          home = (port + settings.sequence_releases[port]) % HOMES;
++          for (int step = 0; step < bank_count && !found; step++) begin
++            found = pop_token(home * 8 + (settings.sequence_bank[home] + step) % 8, 1, token);
++          end
++          if (found) settings.sequence_bank[home] = (page_bank(token[17:4]) + 1) % 8;
++        end
++        if (found) begin
++          item.valid = 1;
++          item.page = token[17:4];
++          item.cell_index = token[3:0];
++          item.not_before = 0;
++          release_queue[port].push_back(item);
++          settings.sequence_releases[port]++;
++        end else begin
++          settings.sequence_starved++;
++        end
++      end
++    end
++  endfunction
++
+   // In a sweep or a BIST run a slice may enable only SRAMs of one batch in each cycle.
+   always @(negedge clk) begin
+     check_sram_batches();
+@@ -1378,6 +1452,84 @@
+       drain_and_check("after random traffic");
+     endtask
+ 
++    // The releases are the copies of the cells of 900 multicast requests, which are held.
++    // After full-rate random traffic and the pattern with no drain, the ports drain, and the
++    // queues of each home are brought to staggered cells, so that several queues of one slice
++    // can close their pages in consecutive cycles once every port sends to the homes in turn.
++    // The window that follows starts in step and must take eight requests and eight releases
++    // a cycle.
++    task run_drain_stall();
++      bench_response_t response;
++      int ids[$];
++      int needed;
++      int expected;
++      logic [11:0] queue;
++
++      // held cells
++      for (int index = 0; index < 900; index++) begin
++        ids.push_back(send(index % PORTS, make_queue(rand_below(HOMES), rand_below(QUEUES / HOMES)), 31, 1, 0));
++      end
++      while (ids.size() > 0) begin
++        expect_cell(ids.pop_front(), ST_OK, response);
++      end
++      $display("%0d copies held", token_count);
++
++      // random traffic, then the pattern with no drain
++      settings.sequence_mode = SEQUENCE_RANDOM;
++      tick(400);
++      start_pattern();
++      tick(400);
++      window_after_random(1000);
++      $display("window before the drain: %0d requests and %0d releases in %0d cycles, %0d and %0d refused",
++               settings.window_requests, settings.window_releases, settings.window_cycles,
++               settings.window_request_stalls, settings.window_release_stalls);
++
++      // drained
++      settings.sequence_mode = SEQUENCE_OFF;
++      wait_requests_done();
++      wait_releases_done();
++
++      // queue i of home h at cell (i + h) mod 16 or past it
++      for (int home = 0; home < home_count; home++) begin
++        for (int local_queue = 0; local_queue < 16; local_queue++) begin
++          queue = make_queue(home, local_queue);
++          needed = (local_queue + home) % 16 - (model.queue_is_open(queue) ? model.queue_next[queue] : 0);
++          for (int sent = 0; sent < needed; sent++) begin
++            void'(send((home + local_queue) % PORTS, queue, 1, 0, 0));
++          end
++        end
++      end
++      wait_requests_done();
++      tick(100);
++
++      // every port to the homes in turn
++      start_pattern();
++      tick(100);
++      window_after_random(1000);
++      expected = PORTS * settings.window_cycles;
++      $display("window after the drain: %0d requests and %0d releases in %0d cycles, %0d and %0d refused",
++               settings.window_requests, settings.window_releases, settings.window_cycles,
++               settings.window_request_stalls, settings.window_release_stalls);
++      if (settings.sequence_starved != 0) begin
++        bench_fail($sformatf("%0d releases found no held cell of their home", settings.sequence_starved));
++      end
++      if (settings.window_requests != expected || settings.window_releases != expected) begin
++        bench_fail($sformatf("window after the drain took %.2f requests and %.2f releases a cycle, expected 8",
++                             real'(settings.window_requests) / real'(settings.window_cycles),
++                             real'(settings.window_releases) / real'(settings.window_cycles)));
++      end
++      settings.sequence_mode = SEQUENCE_OFF;
++      drain_and_check("after the drain-stall window");
++    endtask
++
++    function void start_pattern();
++      for (int port = 0; port < port_count; port++) begin
++        settings.sequence_requests[port] = 0;
++        settings.sequence_releases[port] = 0;
++      end
++      settings.sequence_mode = SEQUENCE_PATTERN;
++    endfunction
++
+     task run_partial_close();
+       bench_response_t response;
+       int ids[PORTS];
+@@ -2662,6 +2814,172 @@
        drain_and_check("after the directed cases");
      endtask
  
@@ -173,7 +357,7 @@
      // results kept after a BIST run
      logic [13:0] planned_memories[HOMES];
      logic [13:0] held_memories[HOMES];
-@@ -3414,7 +3580,13 @@
+@@ -3414,8 +3732,15 @@
          runs.run_apb_reset();
          runs.run_bist_results_resets();
        end
@@ -186,5 +370,7 @@
 +      "surplus_after_close": runs.surplus_after_close();
 +      "surplus_before_close": runs.surplus_before_close();
        "irq": runs.run_irq();
++      "drain_stall": runs.run_drain_stall();
        default: bench_fail($sformatf("unknown test %s", test_name));
      endcase
+     runs.finish_run();

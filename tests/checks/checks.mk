@@ -15,14 +15,15 @@ CHECKS_VOQ := $(filter-out %/port_buffer_checks.sv %/alloc_slice_checks.sv,$(CHE
 
 # releases
 # $(call checks_release,NAME,SOURCES,PERIOD_NS,MAKE ARGUMENTS FOR THE SOURCES,CHECKS) gives
-# checks-NAME, the twelve runs with the checks bound, and checks-test-NAME, the failure test.
-# NAME is the release's sign-off configuration, whose bench rows in signoff/pending are
-# misses here as well.
+# checks-NAME, the twelve runs with the checks bound, checks-test-NAME, the failure test, and
+# drain-stall-NAME, the bench's drain-stall run from many starts on the same build. NAME is
+# the release's sign-off configuration, whose bench rows in signoff/pending are misses here
+# as well.
 define checks_release
-.PHONY: checks-$(1) checks-test-$(1)
-checks-$(1) checks-test-$(1):
+.PHONY: checks-$(1) checks-test-$(1) drain-stall-$(1)
+checks-$(1) checks-test-$(1) drain-stall-$(1):
 	$(if $(strip $(4)),$$(MAKE) $(4))
-	$$(MAKE) -f tests/checks/checks.mk $$(patsubst checks%-$(1),checks%-run,$$@) CHECKS_NAME=$(1) \
+	$$(MAKE) -f tests/checks/checks.mk $$(patsubst %-$(1),%-run,$$@) CHECKS_NAME=$(1) \
 	  CHECKS_SRC=$(2) CHECKS_PERIOD=$(3) "CHECKS_FILES=$(or $(strip $(5)),$(CHECKS_ALL))"
 endef
 
@@ -111,3 +112,19 @@ $(PLANTED_DIR)/bmu_tb: $(PLANTED_DIR)/sources.txt $(PLANTED_SOURCES) tb/tb.mk te
 checks-test-run: $(PLANTED_DIR)/bmu_tb
 	! $< $(call bench_args,$(PLANTED_RUN)) +period_ns=$(CHECKS_PERIOD) > $(PLANTED_DIR)/$(PLANTED_RUN).log 2>&1
 	grep -m1 'Assertion failed.*$(PLANTED_MESSAGE)' $(PLANTED_DIR)/$(PLANTED_RUN).log
+
+# drain-stall run
+# Starts 1 to 200 run side by side, since the file is not parallel. A release's row
+# own:drain_stall:NAME in signoff/pending lists its misses of the window after the drain.
+DRAIN_STALL_STARTS := 200
+DRAIN_STALL_DIR = $(CHECKS_DIR)/drain_stall
+DRAIN_STALL_LISTED := $(shell awk '$$1 == "own:drain_stall:$(CHECKS_NAME)"' signoff/pending)
+
+.PHONY: drain-stall-run
+drain-stall-run: $(CHECKS_DIR)/bench/bmu_tb
+	rm -rf $(DRAIN_STALL_DIR)
+	mkdir -p $(DRAIN_STALL_DIR)
+	seq 1 $(DRAIN_STALL_STARTS) | xargs -P $(BENCH_JOBS) -I{} sh -c \
+	  '$< +test=drain_stall +seed={} +period_ns=$(CHECKS_PERIOD) > $(DRAIN_STALL_DIR)/{}.log 2>&1 || true'
+	python3 tests/checks/drain_stall.py --dir $(DRAIN_STALL_DIR) --seeds $(DRAIN_STALL_STARTS) \
+	  --name $(CHECKS_NAME) $(if $(DRAIN_STALL_LISTED),--listed)
