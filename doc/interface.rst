@@ -254,11 +254,20 @@ falls a few cycles behind the others. In both cases two ports keep asking for
 one home in some cycles, and the rate can settle below the peak for as long as
 every port offers a request in every cycle. The bench has seen 6.4 requests a
 cycle after random traffic and 3.6 after an empty stash, with the releases
-held in the same way. The rate is not guaranteed in that state. Once every
-accepted request has been answered and every release taken, the ports start
-in step and the block takes eight requests and eight releases a cycle again.
-Restoring the peak without that drain needs spare capacity in the crossbars
-and is left to a later release.
+held in the same way. The rate is not guaranteed in that state.
+
+Once every accepted request has been answered and every release taken, the
+ports start in step and the block takes eight requests and eight releases a
+cycle, but only until one slice stalls under the same full load. A slice that
+skips issues, for example while its close output link is not ready, falls
+behind the others, its responses meet other slices' responses at the ports,
+and its ``rsp`` receive buffer fills behind a busy port. When each port sends to the
+homes in turn over its own transfers, the ports are then out of step again and
+the rate settles below the peak once more. The bench's ``drain_stall`` run
+settles at 5.3 to 5.8 requests a cycle in this way at 5 of 200 starts (R74).
+A drain therefore restores the peak only until the next stall. Holding it
+under a full load needs spare capacity in the crossbars, which release 2.0
+adds (section Release 2.0).
 
 Page supply
 ~~~~~~~~~~~

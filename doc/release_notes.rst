@@ -62,10 +62,12 @@ The drop in throughput after saturating traffic is explained in R33 (4d2a592).
 It is the behaviour of the crossbars under a full load and not a fault of a
 unit. Once the ports' oldest requests stop naming eight different homes, the
 rate settles at 6.4 a cycle after random traffic, or at 3.6 after a slice's
-stash ran empty, until the ports drain. The interface now states this
-(*Interface of PAHRUMP-BMU*, section Sustained rate), and the bench checks
-eight a cycle after a drain. Restoring the peak without a drain needs spare
-crossbar capacity, which is left to a later release.
+stash ran empty. A drain puts the ports in step again, but only until one
+slice stalls under the same load, after which the rate can settle at 5.3
+(R74). The interface states this (*Interface of PAHRUMP-BMU*, section
+Sustained rate), and the bench checks eight a cycle after a drain in its
+``contention`` run. Holding the peak under a full load needs spare crossbar
+capacity, which is left to release 2.0.
 
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -200,7 +202,13 @@ Release 2.0's sources build on release 1.3's.
 The bench patch ``eco/count_tb.patch`` adds two cases to the ``cases`` run,
 surplus releases after a close and before it, which fail on release 1.1 as
 reported and pass on release 1.3 (R58). The RTL's eleven internal checks are
-bound into the bench of every release again (R57).
+bound into the bench of every release again (R57). The patch also adds the
+``drain_stall`` run, in which every port sends to the homes in turn over its
+own transfers after a drain. The sign-off command takes at most twelve bench
+runs, which the release's run list already holds, so ``make drain-stall``
+runs it from 200 starts on the bench with the internal checks bound in, and
+release 1.3's misses stand in ``signoff/pending`` as the project's own rows
+(section Known weaknesses and limits).
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +249,15 @@ Known weaknesses and limits
 * Under a full load the rate can settle below the peak once the ports'
   oldest requests stop naming eight homes. It settles at 6.4 a cycle after
   random traffic, and at 3.6 after a slice's stash ran empty while many
-  queues opened their first pages (R33, 4d2a592). The rate returns to eight
-  after a drain. Restoring it without a drain needs spare crossbar capacity,
-  which is an architectural change for a later release.
+  queues opened their first pages (R33, 4d2a592). A drain brings the rate
+  back to eight only until one slice stalls again under the same load. In
+  the bench's ``drain_stall`` run one slice falls behind soon after the
+  drain, its ``rsp`` link then stalls again and again, and the window after
+  the drain takes 5.31 to 5.84 requests a cycle at 5 of 200 starts of
+  release 1.3, at both grades (R74, listed in ``signoff/pending``). Release 2.0's RTL
+  takes all 8,000 requests and 8,000 releases at every start. Holding the
+  peak needs its spare crossbar capacity, an architectural change that is not
+  laid out.
   ``contention_unaligned``, a bench test outside the run list, keeps the
   undrained sequence and fails at seeds 6 and 8 (R33).
 * In release 1.0 a slice's ``BIST_RESULT`` gathers the failing memories only

@@ -1000,7 +1000,9 @@ requests in one two-entry FIFO, and each slice's ``rsp`` receive buffer is one
 FIFO, so a request that waits for a busy home holds back the port's requests to
 every other home, and a response that waits for a busy port holds back the
 slice's responses to every other port. Under a full load that is out of step
-the block can then settle at 6.4 or 3.6 transfers a cycle (R33). Release 2.0
+the block can then settle at 6.4 or 3.6 transfers a cycle (R33), and a drain
+puts the ports in step only until one slice stalls again, after which it can
+settle at 5.3 (R74). Release 2.0
 gives every port one queue for each home and lets each slice's responses leave
 by port. It keeps release 1.3's function, release 1.3's 800 MHz slices as
 signed off, the 800 MHz clock, the outline, pins, bumps, supply layers, modes,

@@ -824,6 +824,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - not run
      - not taken
      - not taken
+   * - R74
+     - a12f101
+     - bench of releases 1.3 (both grades) and 2.0
+     - ``make drain-stall``: release 1.3 passes at 195 of 200 starts and misses eight requests a cycle after the drain at 5 (5.31 to 5.84), at both grades; release 2.0's RTL passes at all 200; no bound check fired; exit code 0
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not taken
+     - not taken
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -841,4 +852,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``,
 ``R48-grade-top-closure.rst``, ``R53-release-run.rst``, ``R54-voq-trial.rst``,
 ``R57-bound-checks.rst``, ``R58-count-floor-cases.rst``, ``R59-release-1.3.rst``,
-``R71-make-signoff.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, R60 to R70 in the record of R59, R66 in the README's section Build and test as well, and R73 there alone.
+``R71-make-signoff.rst``, ``R74-drain-stall.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, R60 to R70 in the record of R59, R66 in the README's section Build and test as well, and R73 there alone.
