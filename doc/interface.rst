@@ -660,7 +660,8 @@ Release 2.0
 -----------
 
 Release 2.0, the queued crossbar, has the outline, pins, port names and
-widths, port budgets, statuses and registers of release 1.1, and its function.
+widths, port budgets, statuses and registers of release 1.1, and the function
+of release 1.3, whose slices it keeps.
 Every port holds its accepted requests or releases in a one-deep port register
 and then in one queue for each home slice, and each slice's responses are
 stored at the top and leave by port. This section gives what differs.
