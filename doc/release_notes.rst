@@ -226,8 +226,8 @@ release 1.3's misses stand in ``signoff/pending`` as the project's own rows
      - pass (R64, 2fe9844)
      - pass (R65, 2fe9844)
    * - whole ``make signoff``, both grades in one run
-     - SIGNOFF PASS at both levels, own checks pass (R72, e14d0f1)
-     - SIGNOFF PASS at both levels, own checks pass (R72, e14d0f1)
+     - SIGNOFF PASS at both levels, own checks pass (R72, e14d0f1; R76, 75d6feb, with the drain-stall run's listed misses)
+     - SIGNOFF PASS at both levels, own checks pass (R72, e14d0f1; R76, 75d6feb, with the drain-stall run's listed misses)
 
 The ECO adds 821 and 829 cells to a slice and removes 308 and 283, moves and
 resizes none, and raises the slice's utilization from 53.0% to 53.2% and 53.3%

@@ -846,6 +846,17 @@ fast corner; area is the standard-cell area without the SRAMs.
      - not run
      - not taken
      - not taken
+   * - R76
+     - 75d6feb, a clean clone with an empty home
+     - all levels of release 1.3
+     - ``make -k signoff``: every GDS at its signed-off digest, SIGNOFF PASS at all four levels (29 passed each, lock not applicable outside the project's folder), own checks passed with the drain-stall run's listed misses; exit code 0 after 91 min 49 s
+     - 0 at the tops' lockup latches, as R72
+     - 0
+     - +0.95 at the 1 GHz top, as R72
+     - not routed again
+     - 0
+     - as released
+     - as released
 
 Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R03-slice-routed.rst``, ``R04-slice-signoff.rst``,
@@ -863,4 +874,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``,
 ``R48-grade-top-closure.rst``, ``R53-release-run.rst``, ``R54-voq-trial.rst``,
 ``R57-bound-checks.rst``, ``R58-count-floor-cases.rst``, ``R59-release-1.3.rst``,
-``R71-make-signoff.rst``, ``R74-drain-stall.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, R60 to R70 in the record of R59, R66 in the README's section Build and test as well, and R73 and R75 there alone.
+``R71-make-signoff.rst``, ``R74-drain-stall.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, R60 to R70 in the record of R59, R66 in the README's section Build and test as well, R73 and R75 there alone, and R76 in the record of R71.
