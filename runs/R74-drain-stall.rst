@@ -124,6 +124,20 @@ Failure tests of the verdict
   11's BENCH PASS replaced by a planted failure: three ``fail`` lines (neither
   BENCH PASS nor a bench failure, no log, the planted failure), exit code 1.
 
+Other runs of the same change
+-----------------------------
+
+Before a12f101 was committed, the same run from starts 1 to 200 on builds
+outside the repository, without the bound checks, gave the same five misses
+for release 1.3 and 200 passes for release 2.0. At a12f101 ``signoff run
+signoff/bmu_count.toml --only lock,design,bench`` gave ``SIGNOFF PARTIAL
+bmu_count (not signed off): 3 passed``, and the twelve bench runs passed with
+the patched bench. Release 2.0's ``contention`` run on the rebased bench, with
+the checks bound in, still fails as its row in ``signoff/pending`` says::
+
+    start 9, window after the drain: 8000 requests and 7089 releases in 1000 cycles
+    BENCH FAIL cycle 54814: start 9: window after the drain took 8.00 requests and 7.09 releases a cycle, expected 8
+
 Not run
 -------
 

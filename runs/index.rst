@@ -827,7 +827,7 @@ fast corner; area is the standard-cell area without the SRAMs.
    * - R74
      - a12f101
      - bench of releases 1.3 (both grades) and 2.0
-     - ``make drain-stall``: release 1.3 passes at 195 of 200 starts and misses eight requests a cycle after the drain at 5 (5.31 to 5.84), at both grades; release 2.0's RTL passes at all 200; no bound check fired; exit code 0
+     - ``make drain-stall``: release 1.3 passes at 195 of 200 starts and misses eight requests a cycle after the drain at 5 (5.31 to 5.84), at both grades; release 2.0's RTL passes at all 200; no bound check fired; exit code 0. Beside it, the bench of ``bmu_count`` in the sign-off command passed (SIGNOFF PARTIAL, 3 passed), and release 2.0's ``contention`` run still failed at start 9 (7.09 releases a cycle)
      - not timed
      - not timed
      - not timed
@@ -838,7 +838,7 @@ fast corner; area is the standard-cell area without the SRAMs.
    * - R75
      - 75d6feb, a clean clone with an empty home
      - CI
-     - ``.ci/run`` passed (rc 0) in 1,117 s on an otherwise idle machine; the drain-stall run of release 1.3 gave its five listed misses and no other failure
+     - ``.ci/run`` passed (rc 0) in 1,117 s on an otherwise idle machine; the drain-stall run of release 1.3 gave its five listed misses and no other failure. A first attempt, in a clone run with every environment variable cleared, stopped after 444 s at ``mutant-equiv`` because the flow's install path was unset, a fault of that attempt's environment and not of the repository
      - not timed
      - not timed
      - not timed
