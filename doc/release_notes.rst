@@ -116,16 +116,19 @@ netlists, both clean and with a fault planted in each kind of memory, with
 Sign-off
 ~~~~~~~~
 
-Release 1.1 is signed off. A whole run of ``signoff/bmu_eco.toml`` gave
-SIGNOFF PASS with ``--record`` (R37, 7463afe) and with ``--release`` (R38,
-6145bba), and the project's own checks of the top pass on the same layout
-(R35, 089e5d4). The slice is that of release 1.0, signed off in R29 and R31,
-whose reports list inputs that all equal the files of release 1.1. At the
-release ``signoff/pending`` was empty and every target was met. The peak rate
-under a full load once the ports fall out of step remains open, with no
-failing check behind it, together with the items below. Power, IR drop and
-the paths through the SRAMs are estimates, because the SRAMs have only their
-typical Liberty and abstract views.
+A whole run of ``signoff/bmu_eco.toml`` gave SIGNOFF PASS with ``--record``
+(R37, 7463afe) and with ``--release`` (R38, 6145bba), and the project's own
+checks of the top pass on the same layout (R35, 089e5d4). The slice is that
+of release 1.0, which gave SIGNOFF PASS in R29 and R31, and whose reports
+list inputs that all equal the files of release 1.1. At the release
+``signoff/pending`` was empty. One target is not met: the allocation and
+release rate under a full load once the ports fall out of step. Release 1.1's
+crossbar is that of release 1.3, whose drain-stall run takes 4.25 to 4.67 G
+cells/s of allocation against 6.4 at 5 of 200 starts (R74, a12f101, section
+Known weaknesses and limits); the run was not made on release 1.1 itself.
+Release 1.1 is therefore not signed off. Power, IR drop and the paths through
+the SRAMs are estimates, because the SRAMs have only their typical Liberty
+and abstract views.
 
 Release 1.2, the 1 GHz grade
 ----------------------------
@@ -165,12 +168,17 @@ The means that the grade needs beyond the 800 MHz grade's implementation:
   buffer at every input that repair left without one, and repairs to 25 ps of
   setup margin on extracted wires.
 
-The slice was signed off with ``--record`` on afefed2 (R41) and with
-``--release`` at 55552e8 (R42). The top was signed off with ``--record`` at
+The slice gave SIGNOFF PASS with ``--record`` on afefed2 (R41) and with
+``--release`` at 55552e8 (R42). The top gave SIGNOFF PASS with ``--record`` at
 7b7996a on the layout of 0a6cae8 (R49) and with ``--release`` at d307880 (R50).
 Its drop on VDD fell from 1.6457% to 1.024% (1.213% on VSS), the read-back of
 its hand-off constraints agrees with no warning, and its own checks pass
-(R51). At the release ``signoff/pending`` was empty.
+(R51). At the release ``signoff/pending`` was empty. The allocation and
+release rate under a full load once the ports fall out of step is not met,
+as in release 1.1: release 1.3's slices at 1 GHz keep release 1.2's crossbar,
+and its drain-stall run takes 5.31 to 5.84 G cells/s of allocation against
+8.0 at 5 of 200 starts (R74, a12f101); the run was not made on release 1.2
+itself. Release 1.2 is therefore not signed off.
 
 Release 1.3, the count floor
 ----------------------------
@@ -232,7 +240,12 @@ release 1.3's misses stand in ``signoff/pending`` as the project's own rows
 The ECO adds 821 and 829 cells to a slice and removes 308 and 283, moves and
 resizes none, and raises the slice's utilization from 53.0% to 53.2% and 53.3%
 within its outline. At the release runs ``signoff/pending`` listed only release
-2.0's items, and every target of both grades was met. ``make handoff`` now
+2.0's items. Every target of both grades is met but one: the allocation and
+release rate under a full load once the ports fall out of step, where the
+drain-stall run takes 4.25 to 4.67 G cells/s of allocation against 6.4 at
+800 MHz and 5.31 to 5.84 against 8.0 at 1 GHz, at 5 of 200 starts (R74,
+a12f101). Its rows in ``signoff/pending`` stand, and release 1.3 is not
+signed off while they do. ``make handoff`` now
 writes release 1.3's 24 files of each grade. The configurations of releases 1.0 to 1.2 stay as they were, and
 ``make signoff-releases`` runs them.
 
