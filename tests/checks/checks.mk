@@ -59,9 +59,15 @@ $(CHECKS_DIR)/bench/bmu_tb: $(CHECKS_DIR)/bench/sources.txt $(CHECKS_SOURCES) tb
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) -Mdir $(@D)/obj -o ../bmu_tb -j $(BENCH_JOBS) \
 	  $(CHECKS_SOURCES) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
-# a run takes the release's period, and the pass rule is the bench's own
-$(CHECKS_DIR)/bench/%.log: $(CHECKS_DIR)/bench/bmu_tb
-	-$< $(call bench_args,$*) +period_ns=$(CHECKS_PERIOD) > $@ 2>&1
+# A run takes the release's period, and the pass rule is the bench's own. The runs go side
+# by side, BENCH_JOBS at a time, since the file is not parallel, and each is made again on
+# every call.
+CHECKS_RUN_ARGS := $(foreach run,$(BENCH_RUNS),$(run):$(subst $(eval) ,:,$(strip $(call bench_args,$(run)))))
+
+define checks_runs
+printf '%s\n' $(CHECKS_RUN_ARGS) | xargs -P $(BENCH_JOBS) -I{} sh -c \
+  'run=$${1%%:*}; args=$$(echo "$${1#*:}" | tr : " "); $(CHECKS_DIR)/bench/bmu_tb $$args +period_ns=$(CHECKS_PERIOD) > $(CHECKS_DIR)/bench/$$run.log 2>&1 || true' sh {}
+endef
 
 comma := ,
 pending_key = run/test=$(call bench_test,$(1))$(if $(word 2,$(subst -, ,$(1))),$(comma)seed=$(call bench_seed,$(1)))
@@ -73,7 +79,9 @@ CHECKS_LOGS := $(BENCH_RUNS:%=$(CHECKS_DIR)/bench/%.log)
 # and its row is out of date.
 .PHONY: checks-run checks-test-run
 checks-run: BENCH_RUNS := $(filter-out $(CHECKS_MISSES),$(BENCH_RUNS))
-checks-run: $(CHECKS_LOGS)
+checks-run: $(CHECKS_DIR)/bench/bmu_tb
+	rm -f $(CHECKS_LOGS)
+	$(checks_runs)
 	@status=0; \
 	$(call bench_verdict,$(CHECKS_DIR)/bench) || status=1; \
 	for run in $(CHECKS_MISSES); do \
