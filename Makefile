@@ -8,10 +8,10 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci function function-1ghz early-slice-1ghz early-1ghz bench bench-sim bench-batch-test bench-test-mode bench-test-mode-test model early early-slice early-top signoff \
   slice-place slice-check slice-check-test slice-equiv slice-equiv-test slice-views top-synth top-place \
-  mutant-equiv mutant-equiv-test early-eco checks checks-test drain-stall drain-stall-ci
+  mutant-equiv mutant-equiv-test early-eco checks checks-test drain-stall drain-stall-ci voq-ci voq-fault-test
 
 # checks of every landing
-ci: function checks checks-test drain-stall-ci mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
+ci: function checks checks-test drain-stall-ci voq-ci mutant-equiv mutant-equiv-test slice-place slice-check-test slice-equiv slice-equiv-test early
 
 # RTL, bench, coverage and mutants, judged by the sign-off command: release 1.3's patched
 # copy in full, and the lock and design of releases 1.0 and 1.1, whose other function
@@ -44,6 +44,15 @@ drain-stall:
 
 drain-stall-ci:
 	$(MAKE) -f tests/checks/checks.mk drain-stall-$(CHECKS_RELEASE)
+
+# release 2.0: the lint of its RTL, and its bench with the internal checks that apply to it
+# bound in, whose contention run is the miss that signoff/pending lists; voq-fault-test,
+# outside CI, is their failure test
+voq-ci:
+	$(MAKE) -f voq/voq.mk voq-lint voq-checks
+
+voq-fault-test:
+	$(MAKE) -f voq/voq.mk voq-fault-test
 
 # bench runs of our own, in Verilator and in the event-driven simulator, the test-mode
 # bench, and the failure tests of the SRAM batch check and the test-mode bench

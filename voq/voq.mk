@@ -78,3 +78,32 @@ voq-trial: voq-synth
 .PHONY: voq-checks
 voq-checks:
 	$(MAKE) -f tests/checks/checks.mk checks-bmu_voq
+
+# failure test of release 2.0's checks in CI
+# The response store without the line that drives its free entries writes no response that
+# must wait, so responses are lost: the lint must name the undriven net, and the bench's
+# workload run must fail. Outside CI, since it takes a bench build of its own.
+include tb/tb.mk
+
+VOQ_FAULT := $(VOQ_BUILD)/fault
+VOQ_FAULT_FILE := bmu_top_response_store.sv
+VOQ_FAULT_LINE := assign free = ~valid_q | removed;
+VOQ_FAULT_RTL = $(subst $(VOQ_SRC)/,$(VOQ_FAULT)/,$(VOQ_RTL))
+VOQ_FAULT_TB = $(addprefix $(VOQ_FAULT)/tb/,bmu_tb_pkg.sv bmu_ref_model.sv bmu_tb.sv)
+
+.PHONY: voq-fault-test
+voq-fault-test: voq-src
+	rm -rf $(VOQ_FAULT)
+	mkdir -p $(VOQ_FAULT)
+	cp -r $(VOQ_SRC)/rtl $(VOQ_SRC)/tb $(VOQ_FAULT)/
+	test "$$(grep -c -x -F '  $(VOQ_FAULT_LINE)' $(VOQ_FAULT)/rtl/$(VOQ_FAULT_FILE))" = 1
+	grep -v -x -F '  $(VOQ_FAULT_LINE)' $(VOQ_FAULT)/rtl/$(VOQ_FAULT_FILE) > $(VOQ_FAULT)/planted.sv
+	mv $(VOQ_FAULT)/planted.sv $(VOQ_FAULT)/rtl/$(VOQ_FAULT_FILE)
+	! $(VERILATOR) --lint-only -Wall --top-module bmu voq/lint.vlt $(VOQ_FAULT_RTL) $(VOQ_LINT_MODELS) \
+	  > $(VOQ_FAULT)/lint.log 2>&1
+	grep -m1 "UNDRIVEN.*Signal is not driven: 'free'" $(VOQ_FAULT)/lint.log
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) -Mdir $(VOQ_FAULT)/obj -o ../bmu_tb -j $(BENCH_JOBS) \
+	  $(VOQ_FAULT_RTL) $(BENCH_MODELS) $(VOQ_FAULT_TB) > $(VOQ_FAULT)/build.log 2>&1 \
+	  || { tail -n 40 $(VOQ_FAULT)/build.log; exit 1; }
+	! $(VOQ_FAULT)/bmu_tb +test=workload +period_ns=1.25 > $(VOQ_FAULT)/workload.log 2>&1
+	grep -m1 'BENCH FAIL' $(VOQ_FAULT)/workload.log
