@@ -860,7 +860,7 @@ fast corner; area is the standard-cell area without the SRAMs.
    * - R77
      - 5502b37, then the files of 348ba70 and 4830cd5 before they were committed
      - bench and lint of release 2.0
-     - At 5502b37, with the line ``assign free = ~valid_q | removed;`` removed from a copy of release 2.0's response store, the bench with the internal checks bound in failed 10 of its 12 runs (``workload``: page 12291 handed to queue e02 while leased to queue 202), ``irq`` passed and ``contention`` failed as listed; the lint with every warning named the undriven net ``free``. Then ``make voq-ci``: lint clean, eleven runs pass, ``contention`` the listed miss at 7.09, exit code 0; ``make voq-fault-test``: the lint names ``free``, the ``workload`` run fails, exit code 0 in 2 min 39 s; ``make checks`` on release 1.3: twelve runs pass
+     - At 5502b37, with the line ``assign free = ~valid_q | removed;`` removed from a copy of release 2.0's response store, the bench with the internal checks bound in failed 10 of its 12 runs (``workload``: page 12291 handed to queue e02 while leased to queue 202), ``irq`` passed and ``contention`` failed as listed; the lint with every warning named the undriven net ``free``. Then ``make voq-ci``: lint clean, eleven runs pass, ``contention`` the listed miss at 7.09, exit code 0; ``make voq-fault-test``: the lint names ``free``, the ``workload`` run fails, exit code 0 in 2 min 39 s; ``make checks`` on release 1.3: twelve runs pass. A try, not committed, that ran the lint beside the bench's build under ``make -j 2`` passed but took 304 s instead of about 196 s, since the bench's compile then had only make's two job slots (248 s of build), so CI runs them one after the other
      - not timed
      - not timed
      - not timed
