@@ -80,9 +80,9 @@ voq-checks:
 	$(MAKE) -f tests/checks/checks.mk checks-bmu_voq
 
 # failure test of release 2.0's checks in CI
-# The response store without the line that drives its free entries writes no response that
-# must wait, so responses are lost: the lint must name the undriven net, and the bench's
-# workload run must fail. Outside CI, since it takes a bench build of its own.
+# The response store without the line that drives its free entries stores no response that
+# must wait: the lint must name the undriven net, and the bench's workload run must fail on
+# the responses that follow. Outside CI, since it takes a bench build of its own.
 include tb/tb.mk
 
 VOQ_FAULT := $(VOQ_BUILD)/fault
