@@ -860,7 +860,7 @@ fast corner; area is the standard-cell area without the SRAMs.
    * - R77
      - 5502b37, then the files of 348ba70 and 4830cd5 before they were committed
      - bench and lint of release 2.0
-     - At 5502b37, with the line ``assign free = ~valid_q | removed;`` removed from a copy of release 2.0's response store, the bench with the internal checks bound in failed 10 of its 12 runs (``workload``: page 12291 handed to queue e02 while leased to queue 202), ``irq`` passed and ``contention`` failed as listed; the lint with every warning named the undriven net ``free``. Then ``make voq-ci``: lint clean, eleven runs pass, ``contention`` the listed miss at 7.09, exit code 0; ``make voq-fault-test``: the lint names ``free``, the ``workload`` run fails, exit code 0 in 2 min 39 s; ``make checks`` on release 1.3: twelve runs pass. A try, not committed, that ran the lint beside the bench's build under ``make -j 2`` passed but took 304 s instead of about 196 s, since the bench's compile then had only make's two job slots (248 s of build), so CI runs them one after the other
+     - At 5502b37, with the line ``assign free = ~valid_q | removed;`` removed from a copy of release 2.0's response store, the bench with the internal checks bound in failed 10 of its 12 runs (``workload``: page 12291 handed to queue e02 while leased to queue 202), ``irq`` passed and ``contention`` failed as listed; the lint with every warning named the undriven net ``free``. Then ``make voq-ci``: lint clean, eleven runs pass, ``contention`` the listed miss at 7.09, exit code 0; ``make voq-fault-test``: the lint names ``free``, the ``workload`` run fails, exit code 0 in 2 min 39 s; ``make checks`` on release 1.3: twelve runs pass. A try, not committed, that ran the lint beside the bench's build under ``make -j 2`` passed but took 304 s against 196 s in R78, since the bench's compile then had only make's two job slots (248 s of build), so CI runs them one after the other
      - not timed
      - not timed
      - not timed
@@ -896,4 +896,4 @@ Records: ``R01-slice-trial.rst``, ``R02-top-trial.rst``,
 ``R35-eco-release-1.1.rst``, ``R39-grade-trial.rst``, ``R40-grade-closure.rst``,
 ``R48-grade-top-closure.rst``, ``R53-release-run.rst``, ``R54-voq-trial.rst``,
 ``R57-bound-checks.rst``, ``R58-count-floor-cases.rst``, ``R59-release-1.3.rst``,
-``R71-make-signoff.rst``, ``R74-drain-stall.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, R60 to R70 in the record of R59, R66 in the README's section Build and test as well, R73 and R75 there alone, R76 in the record of R71, and R77 in this table alone, and R78 here and in the README's section Build and test.
+``R71-make-signoff.rst``, ``R74-drain-stall.rst``, ``R77-voq-fault.rst``. R16 and R25 decided nothing and have no record, R24 is told in the record of R19, R32 in that of R29, R41 to R47 in that of R40, R49 to R52 in that of R48, R55 in that of R53, R56 in the README's section Build and test, R60 to R70 in the record of R59, R66 in the README's section Build and test as well, R73 and R75 there alone, R76 in the record of R71, and R78 in the record of R77 and the README's section Build and test.
